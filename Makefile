@@ -41,8 +41,8 @@ ci-floorplan: ci-tile
 # flat timing
 # Both levels' final netlists and parasitics in one sta session a corner.
 flat_dir := $(BUILD_DIR)/flat
-tile_final := $(BUILD_DIR)/dq_tile/results/asap7/dq_tile/base/6_final
-top_final := $(BUILD_DIR)/moosomin_dq/results/asap7/moosomin_dq/base/6_final
+tile_final := $(dq_tile_signed)/6_final
+top_final := $(moosomin_dq_signed)/6_final
 
 .PHONY: flat-timing flat-timing-slow flat-timing-fast
 
@@ -64,7 +64,7 @@ handoff_dir := $(BUILD_DIR)/handoff
 
 handoff: dq_tile-views moosomin_dq-views
 	for level in dq_tile moosomin_dq; do \
-	  results=$(BUILD_DIR)/$$level/results/asap7/$$level/base; \
+	  results=$(BUILD_DIR)/$$level/results/asap7/$$level/eco; \
 	  rm -rf $(handoff_dir)/$$level; mkdir -p $(handoff_dir)/$$level; \
 	  cp $$results/6_final.gds $(handoff_dir)/$$level/$$level.gds || exit 1; \
 	  cp $$results/6_final.v $(handoff_dir)/$$level/$$level.v || exit 1; \

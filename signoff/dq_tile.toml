@@ -2,7 +2,7 @@ include = "signoff/dq_tile.limits.toml"
 design = "designs/dq_tile.json"
 
 [vars]
-variant = "base"
+variant = "eco"
 
 [files]
 synth = "build/dq_tile/results/asap7/dq_tile/base/1_2_yosys.v"

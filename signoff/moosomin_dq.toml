@@ -2,16 +2,20 @@ include = ["signoff/moosomin_dq.limits.toml", "flow/moosomin_dq/bumps.toml"]
 design = "design.json"
 patience = 4
 
+[vars]
+variant = "eco"
+tile = "eco"
+
 [files]
 synth = "build/moosomin_dq/results/asap7/moosomin_dq/base/1_2_yosys.v"
-odb = "build/moosomin_dq/results/asap7/moosomin_dq/base/6_final.odb"
-gds = "build/moosomin_dq/results/asap7/moosomin_dq/base/6_final.gds"
+odb = "build/moosomin_dq/results/asap7/moosomin_dq/$variant/6_final.odb"
+gds = "build/moosomin_dq/results/asap7/moosomin_dq/$variant/6_final.gds"
 
 [[macro]]
 name = "dq_tile"
-lef = "build/dq_tile/results/asap7/dq_tile/base/dq_tile.lef"
-gds = "build/dq_tile/results/asap7/dq_tile/base/6_final.gds"
-lib = { slow = "build/dq_tile/results/asap7/dq_tile/base/dq_tile_slow.lib", fast = "build/dq_tile/results/asap7/dq_tile/base/dq_tile_fast.lib", typical = "build/dq_tile/results/asap7/dq_tile/base/dq_tile_typical.lib" }
+lef = "build/dq_tile/results/asap7/dq_tile/$tile/dq_tile.lef"
+gds = "build/dq_tile/results/asap7/dq_tile/$tile/6_final.gds"
+lib = { slow = "build/dq_tile/results/asap7/dq_tile/$tile/dq_tile_slow.lib", fast = "build/dq_tile/results/asap7/dq_tile/$tile/dq_tile_fast.lib", typical = "build/dq_tile/results/asap7/dq_tile/$tile/dq_tile_typical.lib" }
 
 [[mode]]
 name = "func"

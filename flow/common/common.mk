@@ -4,6 +4,13 @@ NUM_CORES := 4
 # the top's routing runs on more threads, fixed so that its runs repeat
 moosomin_dq_CORES := 8
 
+# Each level's timing ECO starts from the routed database of a variant (base unless named on the
+# command line) and writes the variant eco, which is signed off and handed on.
+dq_tile_routed ?= base
+moosomin_dq_routed ?= base
+dq_tile_signed := $(BUILD_DIR)/dq_tile/results/asap7/dq_tile/eco
+moosomin_dq_signed := $(BUILD_DIR)/moosomin_dq/results/asap7/moosomin_dq/eco
+
 # the platform overwrites DONT_USE_CELLS, so it is given on make's command line
 # DFFHQx4 has no scan twin, and yosys maps every flop to it unless barred
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*

@@ -13,9 +13,62 @@ foreach corner $::env(CORNERS) {
 report_worst_slack -max
 report_worst_slack -min
 
-# The shift paths into SI get hold repair only while scan_en is free, and the scan enable and
-# test mode trees get slew repair only while their ports are free.
-unset_case_analysis [get_ports {scan_en test_mode}]
+# The shift paths into SI get hold repair, and the scan enable tree slew repair, only while
+# scan_en is free. test_mode stays held at 0, since freeing it lets the test clock through the
+# clock muxes and times every crossing as a path of one clock.
+unset_case_analysis [get_ports scan_en]
+
+# Loads of the scan enable tree and of the clock trees that see over 80% of the 320 ps slew limit
+# on the extracted wires are split into local groups of at most twelve within 40 um, each behind
+# a buffer of its own. Repair sees the long resistive scan enable nets only through their global
+# routes and leaves most of them, and it never touches a clock net.
+set candidates {}
+set queue [get_nets scan_en]
+while {[llength $queue]} {
+  set queue [lassign $queue net]
+  lappend candidates $net BUFx4_ASAP7_75t_R
+  foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+    set cell [get_cells -of_objects $pin]
+    if {![regexp {^(BUF|HB)} [get_property $cell ref_name]]} continue
+    lappend queue {*}[get_nets -quiet -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+  }
+}
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set name [$net getName]
+  if {![string match {*\\*} $name]} {
+    set name [string map {[ \\[ ] \\]} $name]
+  }
+  lappend candidates [get_nets $name] BUFx4_ASAP7_75t_L
+}
+
+proc dq_split_groups {loads size} {
+  set xs [lmap load $loads {lindex $load 1}]
+  set ys [lmap load $loads {lindex $load 2}]
+  set span_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set span_y [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $loads] == 1 || ([llength $loads] <= $size && max($span_x, $span_y) <= 40)} {
+    return [list $loads]
+  }
+  set sorted [lsort -real -index [expr {$span_x >= $span_y ? 1 : 2}] $loads]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [dq_split_groups [lrange $sorted 0 $half-1] $size] \
+    [dq_split_groups [lrange $sorted $half end] $size]]
+}
+
+set heavy {}
+foreach {net cell} $candidates {
+  set loads {}
+  set worst 0
+  foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+    set worst [expr {max($worst, [get_property $pin slew_max])}]
+    set location [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation]
+    lappend loads [list $pin {*}[lmap value $location {ord::dbu_to_microns $value}]]
+  }
+  if {$worst > 256 && [llength [dq_split_groups $loads 12]] > 1} {
+    lappend heavy [get_full_name $net] $cell $worst $loads
+  }
+}
 
 # repair
 # Fill comes out first so that new cells find room, and the global routes of the touched nets are
@@ -26,6 +79,20 @@ set before [dict create]
 foreach inst [[ord::get_db_block] getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
+set split 0
+foreach {name cell worst loads} $heavy {
+  foreach group [dq_split_groups $loads 12] {
+    set x [expr {([tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]]) / [llength $group]}]
+    set y [expr {([tcl::mathop::+ {*}[lmap load $group {lindex $load 2}]]) / [llength $group]}]
+    insert_buffer -buffer_cell $cell -net $name \
+      -load_pins [lmap load $group {lindex $load 0}] -location [list $x $y] \
+      -buffer_name eco_split -net_name eco_split_net
+    incr split
+  }
+  puts "eco: $name split, worst load slew [format %.0f $worst] ps"
+}
+puts "eco: $split split buffers"
+
 repair_design_helper
 
 # Pin swaps and buffer removal would change wired nets without moving a cell, so they are left out.
@@ -34,33 +101,77 @@ repair_timing_helper -setup -max_iterations 300 -skip_pin_swap -skip_buffer_remo
 repair_timing_helper -hold -skip_pin_swap -skip_buffer_removal
 
 # hold endpoints that repair leaves (RSZ-0064) get a buffer ahead of the pin, up to twelve in series
-for {set round 0} {$round < 12} {incr round} {
-  set paths [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max 0]
-  if {![llength $paths]} break
-  foreach path $paths {
-    set pin [get_property $path endpoint]
-    if {[get_property $pin direction] ne "input"} continue
-    set net [get_full_name [get_nets -of_objects $pin]]
-    set location [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation]
-    insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net $net -load_pins [list $pin] \
-      -location [lmap value $location {ord::dbu_to_microns $value}] \
-      -buffer_name eco_hold -net_name eco_hold
+proc dq_hold_rounds {mode} {
+  for {set round 0} {$round < 12} {incr round} {
+    set paths [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max 0]
+    if {![llength $paths]} break
+    foreach path $paths {
+      set pin [get_property $path endpoint]
+      if {[get_property $pin direction] ne "input"} continue
+      set net [get_full_name [get_nets -of_objects $pin]]
+      set location [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation]
+      insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net $net -load_pins [list $pin] \
+        -location [lmap value $location {ord::dbu_to_microns $value}] \
+        -buffer_name eco_hold -net_name eco_hold_net
+    }
+    puts "eco: $mode hold round $round, [llength $paths] endpoints"
   }
-  puts "eco: hold round $round, [llength $paths] endpoints"
+}
+dq_hold_rounds func
+
+# shift mode
+# With test_mode high, the clock muxes put every domain on the core clock, so the scan hops
+# between domains, which the functional constraints leave untimed, get their hold repair too.
+set_case_analysis 1 [get_ports test_mode]
+repair_timing_helper -hold -skip_pin_swap -skip_buffer_removal
+dq_hold_rounds shift
+set_case_analysis 0 [get_ports test_mode]
+
+# Cells that repair left as they were are locked while the new and resized ones are legalized, so
+# that only those move and the routed nets of the rest keep their wires.
+set locked {}
+foreach inst [[ord::get_db_block] getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name]} continue
+  if {[dict get $before $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation]]} continue
+  set status [$inst getPlacementStatus]
+  if {$status in {PLACED FIRM}} {
+    lappend locked $inst $status
+    $inst setPlacementStatus LOCKED
+  }
 }
 detailed_placement
+foreach {inst status} $locked {
+  $inst setPlacementStatus $status
+}
+puts "eco: [expr {[llength $locked] / 2}] unchanged cells held in place"
 global_connect
 
-# Every net on a new, resized or moved cell loses its wires and is routed again.
+# Every net on a new, resized or moved cell loses its wires and is routed again, and so does every
+# net on a cell that sits within 2 um of one in its row. The router gives access points only to the
+# pins of nets that it routes, and stopped with DRT-1231 when it later ripped up an untouched
+# neighbour's wires.
+set block [ord::get_db_block]
+set rows [dict create]
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
+}
+set reach [ord::microns_to_dbu 2.0]
 set touched [dict create]
-foreach inst [[ord::get_db_block] getInsts] {
+foreach inst [$block getInsts] {
   set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
   set name [$inst getName]
   if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      dict set touched [$net getName] $net
+  set box [$inst getBBox]
+  foreach entry [dict get $rows [$box yMin]] {
+    lassign $entry x_min x_max neighbour
+    if {$x_max < [$box xMin] - $reach || $x_min > [$box xMax] + $reach} continue
+    foreach iterm [$neighbour getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set touched [$net getName] $net
+      }
     }
   }
 }
@@ -74,14 +185,45 @@ dict for {name net} $touched {
 puts "eco: $rerouted nets unrouted for rerouting"
 global_route -end_incremental
 
+# A pin that still ends up without an access point has its net unrouted, and the route is run
+# again, up to three times.
 set arguments [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1]
 if {[info exists ::env(OR_SEED)]} {
   lappend arguments -or_seed $::env(OR_SEED)
 }
-detailed_route {*}$arguments
+for {set attempt 1} {1} {incr attempt} {
+  utl::teeStringBegin
+  set failed [catch {detailed_route {*}$arguments} message]
+  set text [utl::teeStringEnd]
+  if {!$failed} break
+  if {$attempt > 3 || ![regexp {Pin (\S+) does not have access point} $text -> pin]} {
+    error $message
+  }
+  set slash [string last / $pin]
+  set inst [$block findInst [string range $pin 0 $slash-1]]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {\\ {}} [string range $pin 0 $slash-1]]]
+  }
+  set iterm [$inst findITerm [string range $pin $slash+1 end]]
+  set net [$iterm getNet]
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  puts "eco: route attempt $attempt stopped at $pin, net [$net getName] unrouted"
+}
 if {![design_is_routed]} {
   error "eco: nets are left unrouted"
 }
+
+# Verilog can't hold a net and a cell of one name, which insert_buffer made in earlier steps.
+set renamed 0
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] ne "NULL"} {
+    $net rename "[$net getName]_net"
+    incr renamed
+  }
+}
+puts "eco: $renamed nets renamed apart from cells"
 
 filler_placement $::env(FILL_CELLS)
 global_connect

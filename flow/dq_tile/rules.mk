@@ -34,11 +34,11 @@ dq_tile-final:
 	$(call orfs,dq_tile,finish)
 	$(call orfs_script,dq_tile,flow/common/report.tcl,6_report,DQ_STAGE=6_final)
 
-# hand-off views from the routed tile, one session a corner
-dq_tile-views: dq_tile-final
-	$(call orfs_script,dq_tile,flow/common/abstract.tcl,abstract_slow,CORNERS=slow DQ_STAGE=6_final)
-	$(call orfs_script,dq_tile,flow/common/abstract.tcl,abstract_fast,CORNERS=fast DQ_STAGE=6_final)
-	$(call orfs_script,dq_tile,flow/common/abstract.tcl,abstract_typical,CORNERS=typical DQ_STAGE=6_final)
+# hand-off views from the tile after its ECO, one session a corner
+dq_tile-views: dq_tile-eco
+	$(call orfs_script,dq_tile,flow/common/abstract.tcl,abstract_slow,CORNERS=slow DQ_STAGE=6_final FLOW_VARIANT=eco)
+	$(call orfs_script,dq_tile,flow/common/abstract.tcl,abstract_fast,CORNERS=fast DQ_STAGE=6_final FLOW_VARIANT=eco)
+	$(call orfs_script,dq_tile,flow/common/abstract.tcl,abstract_typical,CORNERS=typical DQ_STAGE=6_final FLOW_VARIANT=eco)
 
 dq_tile-ci:
 	$(call orfs,dq_tile,3_3_place_gp)
@@ -55,6 +55,8 @@ dq_tile-picture:
 # timing ECO on the routed database, as a flow variant of its own
 dq_tile-eco:
 	mkdir -p $(foreach kind,results logs reports objects,$(BUILD_DIR)/dq_tile/$(kind)/asap7/dq_tile/eco)
-	$(call orfs_script,dq_tile,flow/common/eco.tcl,6_eco,FLOW_VARIANT=eco DQ_ECO_SOURCE=$(dq_tile_results))
+	$(call orfs_script,dq_tile,flow/common/eco.tcl,6_eco,FLOW_VARIANT=eco \
+	  DQ_ECO_SOURCE=$(BUILD_DIR)/dq_tile/results/asap7/dq_tile/$(dq_tile_routed))
 	cp $(BUILD_DIR)/dq_tile/results/asap7/dq_tile/eco/6_1_fill.sdc $(BUILD_DIR)/dq_tile/results/asap7/dq_tile/eco/6_final.sdc
 	$(call orfs,dq_tile,FLOW_VARIANT=eco do-6_report do-gds)
+	$(call orfs_script,dq_tile,flow/common/report.tcl,6_dq,DQ_STAGE=6_final FLOW_VARIANT=eco)

@@ -7,11 +7,15 @@ top := $(project)/flow/moosomin_dq
 export DQ_COMMON = $(project)/flow/common
 
 # tile views
-TILE_DIR ?= $(firstword $(wildcard $(project)/build/dq_tile/views) $(project)/build/dq_tile/results/asap7/dq_tile/base)
+# The top takes the tile's views after its ECO, and those of the routed base run until then.
+tile_results := $(project)/build/dq_tile/results/asap7/dq_tile
+TILE_DIR ?= $(patsubst %/dq_tile.lef,%,$(firstword $(wildcard $(tile_results)/eco/dq_tile.lef) $(tile_results)/base/dq_tile.lef))
 TILE_LEF ?= $(TILE_DIR)/dq_tile.lef
 TILE_SLOW_LIB ?= $(TILE_DIR)/dq_tile_slow.lib
 TILE_FAST_LIB ?= $(TILE_DIR)/dq_tile_fast.lib
 export ADDITIONAL_LEFS = $(TILE_LEF)
+# the tile's routed layout, merged into the top's GDS
+export ADDITIONAL_GDS = $(TILE_DIR)/6_final.gds
 export ADDITIONAL_LIBS = $(TILE_SLOW_LIB)
 
 # constraints

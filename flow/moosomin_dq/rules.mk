@@ -34,11 +34,11 @@ moosomin_dq-final:
 	$(call orfs_script,moosomin_dq,flow/common/report.tcl,6_report,DQ_STAGE=6_final)
 	$(call orfs_script,moosomin_dq,flow/moosomin_dq/timing.tcl,6_timing,DQ_STAGE=6_final)
 
-# hand-off views of the block, one session a corner
-moosomin_dq-views: moosomin_dq-final
-	$(call orfs_script,moosomin_dq,flow/common/abstract.tcl,abstract_slow,CORNERS=slow DQ_STAGE=6_final)
-	$(call orfs_script,moosomin_dq,flow/common/abstract.tcl,abstract_fast,CORNERS=fast DQ_STAGE=6_final)
-	$(call orfs_script,moosomin_dq,flow/common/abstract.tcl,abstract_typical,CORNERS=typical DQ_STAGE=6_final)
+# hand-off views of the block after its ECO, one session a corner
+moosomin_dq-views: moosomin_dq-eco
+	$(call orfs_script,moosomin_dq,flow/common/abstract.tcl,abstract_slow,CORNERS=slow DQ_STAGE=6_final FLOW_VARIANT=eco)
+	$(call orfs_script,moosomin_dq,flow/common/abstract.tcl,abstract_fast,CORNERS=fast DQ_STAGE=6_final FLOW_VARIANT=eco)
+	$(call orfs_script,moosomin_dq,flow/common/abstract.tcl,abstract_typical,CORNERS=typical DQ_STAGE=6_final FLOW_VARIANT=eco)
 
 moosomin_dq-ci:
 	$(call orfs,moosomin_dq,3_3_place_gp)
@@ -48,7 +48,7 @@ moosomin_dq-ci:
 moosomin_dq-picture:
 	$(call orfs,moosomin_dq,3_place.odb.def)
 	$(PYTHON_EXE) flow/common/picture.py $(moosomin_dq_results)/3_place.odb.def runs/moosomin_dq_placed.png \
-	  --lef $(ASAP7_LEFS) $(firstword $(wildcard $(BUILD_DIR)/dq_tile/views/dq_tile.lef $(BUILD_DIR)/dq_tile/results/asap7/dq_tile/base/dq_tile.lef))
+	  --lef $(ASAP7_LEFS) $(firstword $(wildcard $(dq_tile_signed)/dq_tile.lef $(BUILD_DIR)/dq_tile/results/asap7/dq_tile/base/dq_tile.lef))
 
 moosomin_dq-congestion:
 	$(call orfs_script,moosomin_dq,flow/moosomin_dq/congestion.tcl,5_congestion,DQ_STAGE=4_cts)
@@ -60,6 +60,9 @@ moosomin_dq-clean:
 # timing ECO on the routed database, as a flow variant of its own
 moosomin_dq-eco:
 	mkdir -p $(foreach kind,results logs reports objects,$(BUILD_DIR)/moosomin_dq/$(kind)/asap7/moosomin_dq/eco)
-	$(call orfs_script,moosomin_dq,flow/common/eco.tcl,6_eco,FLOW_VARIANT=eco DQ_ECO_SOURCE=$(moosomin_dq_results))
+	$(call orfs_script,moosomin_dq,flow/common/eco.tcl,6_eco,FLOW_VARIANT=eco \
+	  DQ_ECO_SOURCE=$(BUILD_DIR)/moosomin_dq/results/asap7/moosomin_dq/$(moosomin_dq_routed))
 	cp $(BUILD_DIR)/moosomin_dq/results/asap7/moosomin_dq/eco/6_1_fill.sdc $(BUILD_DIR)/moosomin_dq/results/asap7/moosomin_dq/eco/6_final.sdc
 	$(call orfs,moosomin_dq,FLOW_VARIANT=eco do-6_report do-gds)
+	$(call orfs_script,moosomin_dq,flow/common/report.tcl,6_dq,DQ_STAGE=6_final FLOW_VARIANT=eco)
+	$(call orfs_script,moosomin_dq,flow/moosomin_dq/timing.tcl,6_timing,DQ_STAGE=6_final FLOW_VARIANT=eco)

@@ -24,7 +24,7 @@ proc trunk_buffer {name loads x y} {
   set net [get_full_name [get_nets -of_objects [lindex $loads 0]]]
   set buffer [insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -net $net -load_pins $loads \
     -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-    -buffer_name $name -net_name $name]
+    -buffer_name $name -net_name ${name}_net]
   lappend ::trunk [sta::sta_to_db_inst $buffer]
   return [sta::find_pin [[lindex $::trunk end] getName]/A]
 }
@@ -149,7 +149,7 @@ while {[tile_arrival $tile_pins] > $target + 10} {
     set location [[sta::sta_to_db_inst [get_cells -of_objects [lindex $loads 0]]] getLocation]
     set buffer [insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -net $net -load_pins $loads \
       -location [lmap value $location {ord::dbu_to_microns $value}] \
-      -buffer_name clk_root_delay -net_name clk_root_delay]
+      -buffer_name clk_root_delay -net_name clk_root_delay_net]
     lappend ::trunk [sta::sta_to_db_inst $buffer]
     lappend delayed [list [get_pins [get_full_name $buffer]/A]]
   }
@@ -225,7 +225,7 @@ for {set round 0} {$round < 8} {incr round} {
     set location [[sta::sta_to_db_inst [get_cells -of_objects [lindex $pins 0]]] getLocation]
     set buffer [insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net $net -load_pins $pins \
       -location [lmap value $location {ord::dbu_to_microns $value}] \
-      -buffer_name clk_port_delay -net_name clk_port_delay]
+      -buffer_name clk_port_delay -net_name clk_port_delay_net]
     lappend ::trunk [sta::sta_to_db_inst $buffer]
     incr port_delays
   }

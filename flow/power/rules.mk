@@ -23,10 +23,10 @@ power-synth: $(addprefix power-run-,$(power_runs))
 # the same three runs on both levels' routed netlists
 power-final:
 	$(MAKE) --no-print-directory power-synth POWER_DIR=$(BUILD_DIR)/power_final \
-	  POWER_TILE_NETLIST=$(BUILD_DIR)/dq_tile/results/asap7/dq_tile/base/6_final.v \
-	  POWER_TOP_NETLIST=$(BUILD_DIR)/moosomin_dq/results/asap7/moosomin_dq/base/6_final.v \
-	  POWER_TILE_SPEF=$(BUILD_DIR)/dq_tile/results/asap7/dq_tile/base/6_final.spef \
-	  POWER_TOP_SPEF=$(BUILD_DIR)/moosomin_dq/results/asap7/moosomin_dq/base/6_final.spef
+	  POWER_TILE_NETLIST=$(dq_tile_signed)/6_final.v \
+	  POWER_TOP_NETLIST=$(moosomin_dq_signed)/6_final.v \
+	  POWER_TILE_SPEF=$(dq_tile_signed)/6_final.spef \
+	  POWER_TOP_SPEF=$(moosomin_dq_signed)/6_final.spef
 
 power-clean:
 	rm -rf $(power_dir)

@@ -3,8 +3,8 @@ sim_sources := $(shell $(PYTHON_EXE) -c 'import json, sys; print(*json.load(open
 kit_cells := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 kit_logic := $(addprefix $(kit_cells)/,asap7sc7p5t_AO_RVT_TT_201020.v asap7sc7p5t_INVBUF_RVT_TT_201020.v \
   asap7sc7p5t_OA_RVT_TT_201020.v asap7sc7p5t_SIMPLE_RVT_TT_201020.v empty.v)
-SCAN_TILE_NETLIST ?= $(BUILD_DIR)/dq_tile/results/asap7/dq_tile/base/6_final.v
-SCAN_TOP_NETLIST ?= $(BUILD_DIR)/moosomin_dq/results/asap7/moosomin_dq/base/6_final.v
+SCAN_TILE_NETLIST ?= $(dq_tile_signed)/6_final.v
+SCAN_TOP_NETLIST ?= $(moosomin_dq_signed)/6_final.v
 RESET_SIM_ARGS ?=
 
 .PHONY: reset-sim scan-shift-dq_tile scan-shift-moosomin_dq
