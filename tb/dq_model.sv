@@ -4,6 +4,7 @@ class dq_model;
   localparam int LANES = dq_pkg::LANES;
   localparam int ENTRIES = dq_pkg::ENTRIES;
   localparam int HISTORY_DEPTH = 512;
+  localparam int WARM_STEPS = dq_pkg::HISTORY;
 
   typedef struct packed {
     logic [71:0] uop;
@@ -30,6 +31,7 @@ class dq_model;
   int          rank [TILES];
   logic [7:0]  mask;
   logic [7:0]  warm;
+  int          warm_wait [TILES];
   logic        mask_valid;
   logic [31:0] hold [TILES];
   int          cycle;
@@ -77,8 +79,9 @@ class dq_model;
       credit_base[k] = ENTRIES;
       credits[k] = ENTRIES;
       hold[k] = '0;
+      warm_wait[k] = 0;
     end
-    warm = mask;
+    warm = '0;
     mask_valid = 0;
     rename_ready_next = 0;
     frozen = 0;
@@ -99,6 +102,7 @@ class dq_model;
     rank = other.rank;
     mask = other.mask;
     warm = other.warm;
+    warm_wait = other.warm_wait;
     mask_valid = other.mask_valid;
     hold = other.hold;
     cycle = other.cycle;
@@ -108,6 +112,7 @@ class dq_model;
   function void set_mask(logic [7:0] value);
     mask = value;
     warm = value;
+    foreach (warm_wait[k]) warm_wait[k] = 0;
     compute_rank();
   endfunction
 
@@ -203,10 +208,12 @@ class dq_model;
                      logic [255:0] scoreboard, logic [15:0] drains, realtime now);
     steered.delete();
 
-    // the first ready after reset shows that the mask copy has arrived
+    // the first ready after reset shows that the mask copy has arrived, and
+    // each enabled tile turns warm a fixed number of cycles after it
     if (!mask_valid && ready_seen) begin
       mask_valid = 1;
       rename_ready_next = 1;
+      for (int k = 0; k < TILES; k++) warm_wait[k] = mask[k] ? WARM_STEPS : 0;
     end
 
     // unfreeze by replaying the cycle in which steering resumed
@@ -242,6 +249,14 @@ class dq_model;
     logic from_skid = 0;
 
     cycle++;
+
+    // warm-up
+    for (int k = 0; k < TILES; k++) begin
+      if (warm_wait[k] > 0) begin
+        warm_wait[k]--;
+        if (warm_wait[k] == 0) warm[k] = mask[k];
+      end
+    end
 
     // credits seen by steering this cycle
     for (int k = 0; k < TILES; k++) begin

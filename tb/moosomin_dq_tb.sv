@@ -218,6 +218,7 @@ module moosomin_dq_tb;
   logic core_in_reset = 1;
   logic first_reset_done = 0;
   logic awaiting_ready = 0;
+  logic eager = 0;
   int reset_cycles = 0;
   int release_cycles = 0;
   int ready_rise_cycle = 0;
@@ -979,7 +980,7 @@ module moosomin_dq_tb;
     present_results();
 
     // rename group
-    if (!pending && group_queue.size() > 0 && group_queue[0].start_cycle <= cycle && settled()) begin
+    if (!pending && group_queue.size() > 0 && group_queue[0].start_cycle <= cycle && (settled() || (eager && !core_in_reset))) begin
       pending = 1;
       pending_group = group_queue.pop_front();
     end
@@ -1633,6 +1634,264 @@ module moosomin_dq_tb;
              real'(window_occupancy[4]) / window_cycles, real'(window_occupancy[5]) / window_cycles,
              real'(window_occupancy[6]) / window_cycles, real'(window_occupancy[7]) / window_cycles);
     $display("FIGURE accept_rate %0.3f", real'(window_accepted) / real'(window_cycles));
+
+    note("probes that meet the warm-up of the tiles");
+    warm_up_probes();
+
+    note("tile 0 woken from idle");
+    idle_tile_wakes();
+
+    note("entry choice in tile 0 with one half full");
+    for (int half = 0; half < 2; half++) half_choices(half);
+
+    note("full tiles released at both parities of their write order");
+    release_full_tiles();
+  endtask
+
+  // probes sent while the core leaves reset and while steering waits on an
+  // all-zero mask, so that they reach each tile exactly as it turns warm
+  task automatic warm_up_probes();
+    int waited = 0;
+
+    core_reset_pulse(16);
+    while (core_in_reset) @(posedge clk);
+    eager = 1;
+    probe(LANES, 0);
+    wait_ready_after_reset();
+    eager = 0;
+    wait_quiet();
+
+    apply_mask(8'h00);
+    for (int n = 0; n < 3; n++) probe(LANES, 0);
+    wait_groups_sent();
+    wait_cycles(30);
+    model.freeze(8'h03);
+    ahb_write(ADDR_ENABLE, 32'h0000_0003);
+    while (model.frozen && waited < 400) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (model.frozen) fail("steering did not resume after the mask was enabled again");
+    wait_mask_transfer();
+    current_mask = 8'h03;
+    dest_clusters = 8'h03;
+    dep_clusters = 8'h03;
+    wait_quiet();
+    wait_cycles(SETTLE_CYCLES);
+    apply_mask(8'hff);
+  endtask
+
+  // each step starts from an idle tile 0 with no result tags in its history
+  task automatic idle_tile_wakes();
+    int id;
+    int release_cycle;
+    int stale;
+    int producer;
+    int consumer;
+    group_t group;
+
+    // a drain with no destination, so that nothing but the drain keeps the tile clocked
+    wait_cycles(20);
+    id = new_uop(0, 0, 0, 0, 0, 0);
+    uop_kind[id] = KIND_PROBE;
+    send_group(single_lane_group(id));
+    wait_quiet();
+    if (uop_drain_tile[id] != 0) fail("bench: idle probe was not steered to tile 0");
+
+    // result tag ahead of its consumer by up to the history depth
+    worst_lag = 1;
+    for (int offset = 0; offset <= HISTORY + 1; offset++) begin
+      make_blockers(8'h01);
+      wait_cycles(12);
+      @(posedge clk);
+      release_cycle = cycle + 2;
+      release_blocker(0, release_cycle);
+      id = new_uop(0, 0, 1, block_tag[0], 0, 0);
+      send_group(single_lane_group(id), release_cycle + offset);
+      wait_quiet();
+    end
+    worst_lag = 0;
+
+    // a tag seen long ago, then written again by a producer that waits in tile 3
+    make_blockers(8'h09);
+    stale = block_tag[0];
+    wait_cycles(12);
+    release_blocker(0, cycle + 1);
+    wait_cycles(30);
+    claim_tag_wait(stale);
+    producer = new_uop(1, stale, 1, block_tag[3], 0, 0);
+    consumer = new_uop(0, 0, 1, stale, 0, 0);
+    group = empty_group();
+    put_lane(group, 0, producer);
+    put_lane(group, 1, consumer);
+    send_group(group);
+    wait_groups_sent();
+    wait_cycles(30);
+    release_blocker(3, cycle + 1);
+    wait_quiet();
+    if (uop_drain_tile[consumer] != 0) fail("bench: consumer of the reused tag was not steered to tile 0");
+  endtask
+
+  function automatic int alloc_low_tag(int cluster);
+    int start = random_below(16);
+    int tag = -1;
+    for (int n = 0; n < 16 && tag < 0; n++) begin
+      int index = (start + n) % 16;
+      int candidate = cluster * 32 + (index / 8) * 16 + index % 8;
+      if (!tag_busy[candidate] && tag_refs[candidate] == 0 && cycle >= tag_free_at[candidate] && scoreboard[candidate])
+        tag = candidate;
+    end
+    if (tag >= 0) tag_busy[tag] = 1;
+    return tag;
+  endfunction
+
+  // held tags of cluster k, their producers drained in tile k + 3; low asks for
+  // tags with bit 3 clear
+  task automatic hold_many(int k, int count, logic low, ref int tags [$], ref int holders [$]);
+    group_t group = empty_group();
+    int root_cluster = (k + 3) % TILES;
+    int lane = 0;
+    for (int n = 0; n < count; n++) begin
+      int root_tag = alloc_tag(root_cluster);
+      int tag = low ? alloc_low_tag(k) : alloc_tag(k);
+      int root;
+      int holder;
+      if (root_tag < 0 || tag < 0) begin
+        fail("bench: no free tag to hold");
+        break;
+      end
+      root = new_uop(1, root_tag, 0, 0, 0, 0);
+      holder = new_uop(1, tag, 1, root_tag, 0, 0);
+      uop_hold[holder] = 1;
+      tags.push_back(tag);
+      holders.push_back(holder);
+      put_lane(group, lane, root);
+      put_lane(group, lane + 1, holder);
+      lane += 2;
+      if (lane == LANES) begin
+        send_group(group);
+        group = empty_group();
+        lane = 0;
+      end
+    end
+    if (lane > 0) send_group(group);
+    wait_quiet();
+  endtask
+
+  // micro-op in each entry of the exercised half, and the holder of the tag it waits on
+  int entry_occupant [HALF];
+  int entry_holder [HALF];
+
+  // frees the given entries of tile 0 by releasing their tags, then writes one
+  // or two micro-ops on the given tag in one cycle and checks the entries chosen
+  task automatic refill(int half, int holes [$], int tag, int first, int second, output int ids [2]);
+    group_t group = empty_group();
+    int released [$];
+    foreach (holes[n]) begin
+      released.push_back(entry_occupant[holes[n]]);
+      release_held(entry_holder[holes[n]], cycle + 1);
+    end
+    wait_drained(released);
+    wait_cycles(2);
+    ids[0] = new_uop(0, 0, 1, tag, 0, 0);
+    ids[1] = (second >= 0) ? new_uop(0, 0, 1, tag, 0, 0) : 0;
+    put_lane(group, 0, ids[0]);
+    if (second >= 0) put_lane(group, 1, ids[1]);
+    send_group(group);
+    wait_groups_sent();
+    wait_steering_empty();
+    wait_cycles(4);
+    for (int n = 0; n < 2; n++) begin
+      int entry = n ? second : first;
+      if (entry < 0) continue;
+      if (uop_tile[ids[n]] != 0 || uop_half[ids[n]] != half || uop_entry[ids[n]] != entry)
+        fail($sformatf("bench: write %0d not predicted in tile 0 half %0d entry %0d: %s", n, half, entry, uop_text(ids[n])));
+      entry_occupant[entry] = ids[n];
+      entry_holder[entry] = -1;
+    end
+  endtask
+
+  // tile 0 is filled in pairs, the other half on one tag read as source 1 and this
+  // half on a tag per entry. The plans then free single entries on both sides of the
+  // pointer and pairs across an occupied entry, ahead of a third free entry and around
+  // the wrap, where the pair's ages must still follow its write ports
+  task automatic half_choices(int half);
+    int other_tags [$];
+    int other_holders [$];
+    int tags [$];
+    int holders [$];
+    int fill_ids [$];
+    int holes [$];
+    int ids [2];
+    int pair [2];
+    int refill_tag;
+    int pair_tag;
+
+    wait_quiet();
+    wait_cycles(8);
+    hold_many(0, 1, 1, other_tags, other_holders);
+    hold_many(0, HALF + 2, 0, tags, holders);
+    refill_tag = tags[HALF];
+    pair_tag = tags[HALF + 1];
+    if (model.occupancy(0) != 0) fail("bench: tile 0 is not empty before the entry choice plans");
+
+    for (int n = 0; n < HALF; n++) begin
+      group_t group = empty_group();
+      int mine = new_uop(0, 0, 1, tags[n], 0, 0);
+      int other = new_uop(0, 0, 0, 0, 1, other_tags[0]);
+      put_lane(group, half, mine);
+      put_lane(group, 1 - half, other);
+      fill_ids.push_back(mine);
+      fill_ids.push_back(other);
+      send_group(group);
+    end
+    wait_groups_sent();
+    wait_steering_empty();
+    wait_cycles(4);
+    for (int n = 0; n < HALF; n++) begin
+      int mine = fill_ids[2 * n];
+      int other = fill_ids[2 * n + 1];
+      if (uop_tile[mine] != 0 || uop_half[mine] != half || uop_half[other] != 1 - half) begin
+        fail($sformatf("bench: fill pair %0d not predicted in tile 0 halves %0d and %0d", n, half, 1 - half));
+        continue;
+      end
+      entry_occupant[uop_entry[mine]] = mine;
+      entry_holder[uop_entry[mine]] = holders[n];
+    end
+
+    if (half == 0) begin
+      holes = '{7};
+      refill(half, holes, refill_tag, 7, -1, ids);
+      holes = '{8};
+      refill(half, holes, refill_tag, 8, -1, ids);
+      holes = '{9, 10, 3};
+      refill(half, holes, refill_tag, 9, 10, ids);
+      holes.delete();
+      refill(half, holes, refill_tag, 3, -1, ids);
+    end else begin
+      holes = '{5};
+      refill(half, holes, refill_tag, 5, -1, ids);
+      holes = '{7, 8};
+      refill(half, holes, refill_tag, 7, 8, ids);
+      holes = '{9, 11};
+      refill(half, holes, refill_tag, 9, 11, ids);
+      holes = '{6};
+      refill(half, holes, refill_tag, 6, -1, ids);
+    end
+    holes = '{12, 1};
+    refill(half, holes, pair_tag, 12, 1, pair);
+
+    // the pair wakes together, and port 0 was written first
+    release_held(holders[HALF + 1], cycle + 1);
+    wait_drained('{pair[0], pair[1]});
+    if (uop_drain[pair[0]] >= uop_drain[pair[1]])
+      fail($sformatf("tile 0 half %0d drained a wrapped pair against its write order: %s; port 1 %s",
+                     half, uop_text(pair[0]), uop_text(pair[1])));
+
+    release_held(other_holders[0], cycle + 1);
+    release_held(holders[HALF], cycle + 1);
+    for (int e = 0; e < HALF; e++) if (entry_holder[e] >= 0) release_held(entry_holder[e], cycle + 1);
+    wait_quiet();
   endtask
 
   task automatic test_two_cluster();
@@ -1660,8 +1919,6 @@ module moosomin_dq_tb;
     int first_tag [TILES];
     int first_id [TILES];
     int second_tag [TILES];
-    int pass_tag [2][TILES];
-    int pass_id [2][TILES];
     int ids [$];
     int fill = ENTRIES - 4;
     int window = fill / 2 - 2;
@@ -1701,9 +1958,19 @@ module moosomin_dq_tb;
     for (int k = 0; k < TILES; k++) release_blocker(k, cycle + 1);
     wait_quiet();
 
-    // the release moves by one cycle between the passes, so that a wrong age
-    // bit that alternates from cycle to cycle is met in both of its phases
     note("full tiles released at both parities of their write order");
+    release_full_tiles();
+
+    note("entry choice wrapping to the only free entry, just behind the pointer");
+    for (int half = 0; half < 2; half++) wrap_pointer(half);
+  endtask
+
+  // the release moves by one cycle between the passes, so that a wrong age
+  // bit that alternates from cycle to cycle is met in both of its phases
+  task automatic release_full_tiles();
+    int pass_tag [2][TILES];
+    int pass_id [2][TILES];
+    int ids [$];
     for (int pass = 0; pass < 2; pass++) begin
       make_blockers(8'hff);
       pass_tag[pass] = block_tag;
@@ -1718,9 +1985,6 @@ module moosomin_dq_tb;
       for (int k = 0; k < TILES; k++) release_held(pass_id[pass][k], last_steer + 20 + pass);
       wait_quiet();
     end
-
-    note("entry choice wrapping to the only free entry, just behind the pointer");
-    for (int half = 0; half < 2; half++) wrap_pointer(half);
   endtask
 
   function automatic logic released_by(int id, int tags [TILES]);
@@ -2404,7 +2668,8 @@ module moosomin_dq_tb;
           dest_clusters = 8'hff;
           dep_clusters = 8'hff;
         end
-        1: begin
+        // a blocker drains in another enabled tile, so a single enabled tile gets none
+        1: if ($countones(current_mask) > 1) begin
           int k = random_cluster(current_mask);
           int ids [$];
           hold_rename();
