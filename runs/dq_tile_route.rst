@@ -173,7 +173,74 @@ pending list still held a row for it, which is now removed::
 
    SIGNOFF FAIL dq_tile (not signed off): 24 passed; failed: record; open: mutants, electrical
 
+Mutants after the bench's tile phases
+-------------------------------------
+
+The tile-level draw takes only the ``workload`` run, so directed phases at the end of that test,
+after its measurement window, now drive the tile's warm-up, an idle tile's gates, the entry choice
+with one half full (the only free entry on either side of the pointer, a pair across an occupied
+entry, a pair that wraps) and full tiles released at both parities. The model now warms a tile
+``HISTORY`` cycles after the mask arrives, as the specification states. ``signoff run --only
+mutants`` on the tile and on the top:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Before
+     - After
+     - Bar
+   * - tile, all
+     - 21 of 30
+     - 29 of 30
+     - 26
+   * - tile, control
+     - 8 of 20
+     - 14 of 20
+     - 14
+   * - top, all
+     - 29 of 30
+     - 29 of 30
+     - 26
+   * - top, control
+     - 16 of 20
+     - 16 of 20
+     - 14
+
+The control score stands exactly at its bar. The survivors are a history valid bit that resets to
+one and a history not cleared in reset (a tile can't be written before its warm-up has shifted
+them out), the history and tile gates held open (extra edges on registers whose values don't
+change, which the prover did not settle in its minute) and three changes to the allocation
+pointer, which only picks among free entries that the age matrix and the read-out treat alike.
+
+ECO on the routed tile
+----------------------
+
+The tile's ECO (``make dq_tile-eco``) frees ``scan_en`` on the routed database of run 7 and splits
+the three scan enable nets whose loads see more than 256 ps on the extracted wires::
+
+   eco: net2643 split, worst load slew 270 ps
+   eco: net2625 split, worst load slew 387 ps
+   eco: net2634 split, worst load slew 344 ps
+   eco: 32 split buffers
+
+Hold repair with scan_en free added 45 buffers (margin 6 ps). Its first attempts taught three
+things. With only the 50 nets of new and moved cells unrouted, detailed routing stopped in its
+third iteration on a pin of an untouched neighbour::
+
+   [ERROR DRT-1231] Pin queue\[7\].slot.uop\[34\]$_DFF_P_/SI does not have access point
+
+The stage now also unroutes the nets of cells within 2 um of a changed cell in its row (1,182
+nets here), and on DRT-1231 unroutes the named net and routes again. Freeing ``test_mode`` as well
+as ``scan_en`` let the test clock through the clock muxes and timed every crossing as a path of
+one clock, so only ``scan_en`` is freed now. And an edit of the script while a run was reading it
+stopped that run, since sta reads a sourced file as it goes.
+
+Detailed routing of the ECO started with 3,925 violations, close to the 4,580 of the full route,
+so it takes about as long. Its result and the sign-off run on it were not reached when these
+records were written.
+
 Not run or not checked
 ----------------------
 
-- The flat timing script, which needs the routed top.
+- The tile's ECO result and a whole sign-off run on it.

@@ -1,5 +1,5 @@
-Top runs 6 and 7: M6 over the tiles, clock tree against the tile's insertion, routing
-=====================================================================================
+Top runs 6 to 8: M6 over the tiles, clock tree against the tile's insertion, routing, sign-off
+==============================================================================================
 
 Runs 6 and 7 took ``moosomin_dq`` from the placement of run 6 through the clock tree, the global
 route and detailed routing. Setup is timed at SS (0.63 V, 100 C) and hold at FF, with 5% derates
@@ -152,17 +152,144 @@ endpoints. Hold repair then found 314 endpoints, added 8 buffers and stopped wit
 Detailed routing
 ----------------
 
-Detailed routing of run 8 started from this global route on 8 threads. Its first iteration took
-about 40 minutes and ended with 18,273 violations, against 4,580 for the tile on 4 threads, and
-the run was stopped in its second iteration, to free the machine for the checks of the routed
-tile::
+A first detailed route of run 8 on 8 threads was stopped in its second iteration, to free the
+machine for the checks of the routed tile. Started again on the same global route and thread
+count, it converged in nine iterations and 2 hours 19 minutes, with a peak of 17 GB. No antenna
+violation was found, so no repair pass followed::
 
    [INFO DRT-0199]   Number of violations = 18273.
+   [INFO DRT-0199]   Number of violations = 5283.
+   [INFO DRT-0199]   Number of violations = 4933.
+   [INFO DRT-0199]   Number of violations = 504.
+   [INFO DRT-0199]   Number of violations = 74.
+   [INFO DRT-0199]   Number of violations = 37.
+   [INFO DRT-0199]   Number of violations = 37.
+   [INFO DRT-0199]   Number of violations = 2.
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO ANT-0002] Found 0 net violations.
+   Total wire length = 430330 um.
+   Total number of vias = 379843.
+
+The first iteration's violations were mostly end-of-line keep-out and shorts on M2 (6,273 and
+1,680), where the top's logic sits in the west channel and the strips. Fill, extraction and the
+GDS of run 8 (``FLOW_VARIANT=run8``, with the routed base tile merged) followed.
+
+.. image:: moosomin_dq_routed.png
+
+The picture is the flow's routing view (``make moosomin_dq-routed-picture``). M7 runs north over
+the tiles, M6 runs east along the strips and the spine and across the tiles, and the west channel
+holds the top's logic.
+
+Sign-off run of run 8
+---------------------
+
+The whole ``signoff run`` ran on run 8 with the routed base tile (tile run 7) as its macro
+(``-D variant=run8 -D tile=base``, 3 cores). It took 85 minutes, most of it in the kit's deck,
+which ran on 90 of the die's 450 windows, and in the mutant draw.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Result
+   * - layout
+     - placement, macros, routing and antenna pass; grid fails on 40 supply pins of the trunk and
+       delay buffers that are on no net
+   * - decks
+     - drc and lvs pass
+   * - timing
+     - corners, sdc, constrained and exceptions pass; slack, clocks, electrical and parasitics fail
+   * - logic and power
+     - rtl, equiv, structure, crossings, gatesim (its final netlist), power and ir could not run:
+       yosys rejects the routed netlist
+   * - function
+     - design, bench, coverage and mutants (29 of 30, 16 of 20 in control) pass
+   * - project
+     - lock and goals pass; levels is open, since the tile's last whole run is not a pass, and
+       record is open, since no top run has recorded figures
+
+::
+
+   fail setup/func/SS: -0.057102 ns, rename_uop[49] to u_steering.s1_ready[1]$_DFF_P_/D; 235 of 5196 endpoints miss
+   fail hold/func/FF: -0.16697 ns, u_crossbar.s2_wakeup[38]$_DFFE_PP_/QN to tile_rst_n$_DFF_P_/SI; 46 of 5145 endpoints miss
+   fail hold/shift/SS: -0.43878 ns, u_steering.hold_count[94]$_SDFFE_PN0P_/QN to u_control.read_select[2]$_DFFE_PP_/SI; 107 of 7104 endpoints miss
+   fail port_skew/func/SS/core_clk: 0.19709 ns (at most 0.0625), u_input_stage.skid_uop[214]$_DFFE_PP_/CLK at 0.7499, mean 0.5528; 94 of 899 port registers over
+   fail slew/func/SS: 180 pins over; worst clkbuf_leaf_11_clk_regs/A 0.543 ns (at most 0.32)
+   fail SS: 11 of 27155 loaded nets have no or partial parasitics: clk_trunk_column8881, clk_trunk_column8884, clk_root_delay8890, ...
+   error run: yosys exited with 1: final.v:87541: ERROR: Cannot add cell `\clk_port_delay8899' because a signal with the same name was already created
+
+Three faults of the layout account for most of it:
+
+- The trunk script gave each inserted buffer and its new net the same stem, and the tool numbers
+  both from one counter, so a net can carry the name of another buffer. Verilog can't hold both,
+  so every check that reads the netlist stopped, and the 11 nets without parasitics are those
+  names. The trunk script now gives nets a stem of their own, and the ECO stage renames any net
+  that shares a cell's name.
+- The trunk and delay buffers were added to the tree database after its supply pins had been
+  connected. The ECO stage connects them again.
+- A leaf net of the register tree runs 129 um from its driver at the spine to loads in the west
+  channel (0.543 ns of slew). Repair never touches clock nets, so the ECO stage splits clock and
+  scan enable nets whose loads see more than 80% of the limit into local groups behind buffers.
+
+The hold misses in shift mode are scan hops from the core's registers into the fabric domain.
+The functional constraints leave them as clock crossings, so no repair saw them; the ECO stage
+repairs hold a second time with ``test_mode`` held high. The port skew comes from the input skid
+registers, which the tree clocks about 200 ps after the mean; the trunk script only delays early
+port registers, so this needs a change to the tree itself.
+
+Flat timing
+-----------
+
+``make flat-timing`` timed run 8 and tile run 7 flat in sta, both netlists with their extracted
+parasitics (the tile's read once for each copy). Its first two attempts stopped on a missing
+``all_fanout`` command and then read the port budgets without the clock tree's mean arrival, since
+``::clock_tree_built`` was unset; both are fixed in the script. At the slow corner::
+
+   flat slow: setup WNS -94.1 ps, TNS -2278.7 ps, hold WNS -133.5 ps, TNS -1623.9 ps
+   setup violations 226, hold violations 34
+   clock top     1909 registers, insertion 231.3 to 798.6 ps, mean 577.6 ps, spread 567.3 ps
+   clock tile0   2660 registers, insertion 504.1 to 545.8 ps, mean 518.1 ps, spread 41.7 ps
+   clock port registers 2288, insertion 231.3 to 798.6 ps, skew 567.3 ps
+
+At the fast corner, setup has 239.0 ps to spare and hold misses by 167.0 ps (267 endpoints).
+Hold equals the sign-off figures at both corners (-133.5 ps at SS, -167.0 ps at FF). Setup is 37
+ps worse flat than through the tile's Liberty view, which leaves the paths inside the tile out.
+
+The run's verdict counted ten checks as failed only because their pending rows, written before
+the top was routed, covered nothing that failed. Those rows are removed::
+
+   SIGNOFF FAIL moosomin_dq (not signed off): 7 passed; failed: placement, macros, routing, antenna, drc, lvs, corners, sdc, constrained, exceptions; open: gatesim, equiv, rtl, structure, crossings, grid, power, ir, parasitics, slack, clocks, electrical, levels, record
+
+ECO on run 8
+------------
+
+``make moosomin_dq-eco moosomin_dq_routed=run8`` reads run 8's routed database and extracted
+parasitics. Its first attempt also freed ``test_mode``, which let the test clock through the
+clock muxes and timed every crossing as a path of one clock::
+
+   max_delay/setup group path delay
+   u_control.hrdata[1]$_SDFF_PP0_/D (SDFHx1_ASAP7_75t_L) 1216.97 2095.08 -878.11 (VIOLATED)
+
+It was stopped, and the stage now frees only ``scan_en``. The next attempt split two scan enable
+nets and the long register-tree leaf, repaired setup from -57.9 to -26.4 ps (64 endpoints left),
+and repaired hold to +10.0 ps in the functional mode (50 buffers) and +10.3 ps with ``test_mode``
+high (270 buffers)::
+
+   eco: clknet_3_4_0_clk_regs split, worst load slew 543 ps
+   eco: 21 split buffers
+   final |       0 |    1439 |        0 |      9 |     0 |    +0.0% |  -26.438 |   -61438.1 |     -425.5 |     64 | u_steering.s1_ready\[4\]$_DFF_P_/D
+   final |       0 |      50 |            0 |    +0.0% |  10.045 |   0.000 | u_crossbar.s2_wakeup[43]$_DFFE_PP_/SI
+   final |       0 |     270 |            0 |    +0.1% |  10.280 |   0.000 | u_control.cluster_enable[4]$_SDFFE_PN1P_/SI
+   eco: 9175 nets unrouted for rerouting
+
+Its detailed route began with 22,416 violations, more than the full route's first iteration, so
+it takes about as long.
 
 Not run or not checked
 ----------------------
 
-- The end of detailed routing, GDS and every sign-off check of the top.
-- The trunk script's new repair order has run only on the scratch copy, not in the flow.
+- The end of the ECO's detailed route, and the sign-off run, flat timing, scan shift simulation,
+  power and IR map on its result.
+- The trunk script's repair order and net names, changed after run 7, have not run in the flow.
 - The placement of run 6 read the placed tile's views, and the later steps the routed tile's.
   ``make`` builds the top against the routed tile's views throughout.

@@ -169,6 +169,26 @@ over all layers. Area is the die. The records beside this table give the reports
      - not run
      - 295.056 x 147.150
      - moosomin_dq_route.rst
+   * - top 8, routed
+     - detailed route on 8 threads, GDS with tile run 7, whole sign-off run
+     - GDS, sign-off
+     - -57.1
+     - -2,490 (235 endpoints)
+     - -167.0 (func, FF); -438.8 (shift, SS)
+     - 0
+     - 0 (router); deck passes on 90 of 450 windows
+     - 295.056 x 147.150
+     - moosomin_dq_route.rst
+   * - flat 1
+     - top run 8 with tile run 7, flat in sta
+     - timing
+     - -94.1
+     - -2,278.7
+     - -133.5 (SS); -167.0 (FF)
+     -
+     -
+     -
+     - moosomin_dq_route.rst
    * - power 1
      - both, synthesized netlists
      - gate-level activity

@@ -6,9 +6,10 @@ set tiles 8
 
 # libraries
 set libraries {}
-foreach group {AO INVBUF OA SEQ SIMPLE} {
+# The releases that the platform reads, since a later SIMPLE release lies beside them for FF.
+foreach {group release} {AO 211120 INVBUF 220122 OA 211120 SEQ 220123 SIMPLE 211120} {
   foreach vt {LVT RVT SLVT} {
-    lappend libraries {*}[glob $::env(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner_tag}_nldm_*.lib*]
+    lappend libraries {*}[glob $::env(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner_tag}_nldm_${release}.lib*]
   }
 }
 if {[llength $libraries] != 15} {
@@ -27,6 +28,9 @@ foreach name {DQ_TILE_NETLIST DQ_TILE_SPEF DQ_TOP_NETLIST DQ_TOP_SPEF DQ_SDC} {
 read_verilog $::env(DQ_TILE_NETLIST)
 read_verilog $::env(DQ_TOP_NETLIST)
 link_design moosomin_dq
+
+# The port budgets count from the mean clock arrival at the port registers once the tree is built.
+set ::clock_tree_built 1
 read_sdc $::env(DQ_SDC)
 set_propagated_clock [all_clocks]
 read_spef $::env(DQ_TOP_SPEF)
@@ -88,11 +92,23 @@ out $report [format "clock all    %5d registers, spread %.1f ps" [llength $every
 
 # port registers
 # The registers next to the block's ports, their clock arrival and the worst path there.
-set port_registers [concat \
-  [all_fanout -from [all_inputs -no_clocks] -endpoints_only -only_cells] \
-  [all_fanin -to [all_outputs] -startpoints_only -only_cells]]
+set port_cells {}
+foreach path [find_timing_paths -from [all_inputs -no_clocks] -path_delay max -group_path_count 100000 \
+    -endpoint_path_count 1] {
+  lappend port_cells [get_cells -quiet -of_objects [get_property $path endpoint]]
+}
+foreach path [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 100000 \
+    -endpoint_path_count 1000 -unique_paths_to_endpoint] {
+  lappend port_cells [get_cells -quiet -of_objects [get_property $path startpoint]]
+}
+set unique [dict create]
+foreach cell $port_cells {
+  if {$cell ne ""} {
+    dict set unique [get_full_name $cell] $cell
+  }
+}
 set port_pins {}
-foreach cell $port_registers {
+dict for {name cell} $unique {
   set pin [get_pins -quiet -of_objects $cell -filter "is_clock == 1"]
   if {[llength $pin]} {
     lappend port_pins {*}$pin

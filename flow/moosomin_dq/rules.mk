@@ -4,7 +4,8 @@ CI_FLOW += moosomin_dq-ci
 moosomin_dq_results := $(BUILD_DIR)/moosomin_dq/results/asap7/moosomin_dq/base
 
 .PHONY: moosomin_dq-synth moosomin_dq-floorplan moosomin_dq-place moosomin_dq-cts moosomin_dq-grt \
-  moosomin_dq-final moosomin_dq-views moosomin_dq-ci moosomin_dq-picture moosomin_dq-congestion moosomin_dq-clean
+  moosomin_dq-final moosomin_dq-views moosomin_dq-ci moosomin_dq-picture moosomin_dq-routed-picture \
+  moosomin_dq-congestion moosomin_dq-clean
 
 moosomin_dq-synth:
 	$(call orfs,moosomin_dq,synth)
@@ -66,3 +67,10 @@ moosomin_dq-eco:
 	$(call orfs,moosomin_dq,FLOW_VARIANT=eco do-6_report do-gds)
 	$(call orfs_script,moosomin_dq,flow/common/report.tcl,6_dq,DQ_STAGE=6_final FLOW_VARIANT=eco)
 	$(call orfs_script,moosomin_dq,flow/moosomin_dq/timing.tcl,6_timing,DQ_STAGE=6_final FLOW_VARIANT=eco)
+
+# the flow's picture of the routed top, made small for runs/
+moosomin_dq_routed_from ?= eco
+
+moosomin_dq-routed-picture:
+	convert $(BUILD_DIR)/moosomin_dq/reports/asap7/moosomin_dq/$(moosomin_dq_routed_from)/final_routing.webp.png \
+	  -resize 640x -colors 64 runs/moosomin_dq_routed.png
