@@ -234,8 +234,13 @@ Three faults of the layout account for most of it:
 The hold misses in shift mode are scan hops from the core's registers into the fabric domain.
 The functional constraints leave them as clock crossings, so no repair saw them; the ECO stage
 repairs hold a second time with ``test_mode`` held high. The port skew comes from the input skid
-registers, which the tree clocks about 200 ps after the mean; the trunk script only delays early
-port registers, so this needs a change to the tree itself.
+registers, which the tree clocks about 200 ps after the mean. They hang on the long leaf net
+above, and its leaf buffer takes 231 ps at SS with 0.54 ns at its input; hold repair then put up
+to 25 buffers in series on their input paths::
+
+    97.7 1718.5 ^ clkbuf_3_4_0_clk_regs/Y (BUFx8_ASAP7_75t_L)
+   231.5 1950.0 ^ clkbuf_leaf_11_clk_regs/Y (BUFx12_ASAP7_75t_L)
+     1.1 1951.1 ^ u_input_stage.skid_uop[214]$_DFFE_PP_/CLK (SDFHx1_ASAP7_75t_L)
 
 Flat timing
 -----------

@@ -61,9 +61,10 @@ flat timing script on top run 8 with tile run 7.
   structure, crossings, power and ir did not run; a register tree leaf net runs 129 um (0.543 ns
   of slew, 180 pins over the limit at SS). The ECO stage reconnects the supplies, renames the nets
   and splits such nets; the trunk script now names its nets apart.
-- **Top port skew** is 197 ps against 62.5 ps: the tree clocks the input skid registers about
-  200 ps after the mean, and the trunk script only delays early port registers. The tree needs a
-  change at those registers' gate, not yet made.
+- **Top port skew** is 197 ps against 62.5 ps: the input skid registers hang on the 129 um
+  register-tree leaf net, whose leaf buffer takes 231 ps at SS, so they are clocked about 200 ps
+  after the mean. Their input paths carry up to 25 hold buffers in series to match. The ECO's
+  split of that net is expected to bring them near the mean; it has not been measured.
 - **Tile electrical**: slew over 0.32 ns at 48 (SS) to 109 (FF) scan enable pins on long
   resistive nets, which repair only sees through their global routes. The ECO stage splits those
   nets (32 buffers); its detailed route was running when this was written.
