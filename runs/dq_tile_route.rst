@@ -237,8 +237,14 @@ one clock, so only ``scan_en`` is freed now. And an edit of the script while a r
 stopped that run, since sta reads a sourced file as it goes.
 
 Detailed routing of the ECO started with 3,925 violations, close to the 4,580 of the full route,
-so it takes about as long. Its result and the sign-off run on it were not reached when these
-records were written.
+reached 485 in its second iteration and stopped in its third on the same pin as before, although
+its neighbours' nets had been unrouted::
+
+   [ERROR DRT-1231] Pin queue\[7\].slot.uop\[34\]$_DFF_P_/SI does not have access point
+   eco: route attempt 1 stopped at queue\[7\].slot.uop\[34\]$_DFF_P_/SI, net net3822 unrouted
+
+The retry, a full detailed route again (4,360 violations after its first iteration), was stopped
+with the session, unfinished.
 
 Not run or not checked
 ----------------------

@@ -287,14 +287,42 @@ high (270 buffers)::
    final |       0 |     270 |            0 |    +0.1% |  10.280 |   0.000 | u_control.cluster_enable[4]$_SDFFE_PN1P_/SI
    eco: 9175 nets unrouted for rerouting
 
-Its detailed route began with 22,416 violations, more than the full route's first iteration, so
-it takes about as long.
+Its detailed route began with 22,416 violations, more than the full route's first iteration, and
+converged in about two hours (22,416, 3,626, 2,817, 318, 25, 3, 2, 2, 0). Fill, extraction, the GDS
+(with tile run 7 merged) and the flow's report followed::
+
+   eco: 11 nets renamed apart from cells
+   slow: setup WNS -91.0 ps, TNS -5669.9 ps, hold WNS -38.2 ps (propagated clocks)
+   fast: setup WNS 249.8 ps, TNS 0.0 ps, hold WNS -74.1 ps (propagated clocks)
+   clock insertion: flops 1909, 233.2 to 724.5 ps, mean 582.4 ps
+
+Setup lost 65 ps between the repair's estimate and the routed, extracted result. A partial
+``signoff run`` (``--only timing,grid,rtl,structure,crossings,equiv -D tile=base``) on the ECO's
+database then read the netlist, which run 8's could not offer::
+
+   fail setup/func/SS: -0.085592 ns, rename_scoreboard[5] to u_steering.s1_ready[4]$_DFF_P_/D; 383 of 5196 endpoints miss
+   fail hold/func/FF: -0.071443 ns, u_steering.s1_uop[202]$_DFFE_PP_/QN to u_input_stage.skid_uop[282]$_DFFE_PP_/SI; 27 of 5145 endpoints miss
+   fail hold/shift/SS: -0.43002 ns, u_steering.hold_count[94]$_SDFFE_PN0P_/QN to u_control.read_select[2]$_DFFE_PP_/SI; 50 of 7104 endpoints miss
+   fail slew/func/SS: 93 pins over; worst _20252_/A 0.4748 ns (at most 0.32)
+   fail capacitance/func/SS: 2 pins over; worst wire12535/Y 27.5 fF (at most 23.04)
+   fail pins: 40 supply pins are on no net of their kind: clk_trunk_column8881/VDD, ...
+   fail macros: 16 of 1416 macro inputs differ from the RTL: g_tile[7].u_tile/scan_in[0], ...
+   fail unlisted/func: 174 crossings with no [[crossing]] entry: rst_n (asynchronous) to u_reset_sync.stage[0][0] (core_clk), ...
+   fail unread_input: 38 unread inputs not listed under [[allow]]: haddr[0], haddr[1], hburst[0], ...
+
+Parasitics and corners pass. The shift-mode hop at the fabric domain's read select is still 430
+ps short: the ECO's second hold pass holds ``test_mode`` high under the functional constraints,
+which time these hops against the core clock at 1.25 ns with the functional budgets, and repair
+left them alone. The supply pins stayed unconnected through the ECO's global connection, for a
+reason not yet found. The remaining lines are gaps of the sign-off configuration rather than of
+the layout: the tiles' scan inputs are stitched after synthesis, and the crossings and the unread
+AHB inputs need entries with their reasons.
 
 Not run or not checked
 ----------------------
 
-- The end of the ECO's detailed route, and the sign-off run, flat timing, scan shift simulation,
-  power and IR map on its result.
+- The whole sign-off run on the top ECO (only timing, grid and the logic checks ran), and flat
+  timing, scan shift simulation, power and the IR map on its result.
 - The trunk script's repair order and net names, changed after run 7, have not run in the flow.
 - The placement of run 6 read the placed tile's views, and the later steps the routed tile's.
   ``make`` builds the top against the routed tile's views throughout.

@@ -179,6 +179,16 @@ over all layers. Area is the die. The records beside this table give the reports
      - 0 (router); deck passes on 90 of 450 windows
      - 295.056 x 147.150
      - moosomin_dq_route.rst
+   * - top ECO
+     - ECO on top run 8: net splits, setup and two hold passes, reroute
+     - GDS, partial sign-off (timing, grid, logic)
+     - -85.6
+     - -5,600 (383 endpoints)
+     - -71.4 (func, FF); -430.0 (shift, SS)
+     - 0
+     - 0 (router)
+     - 295.056 x 147.150
+     - moosomin_dq_route.rst
    * - flat 1
      - top run 8 with tile run 7, flat in sta
      - timing
