@@ -23,9 +23,9 @@ did not finish. The RTL is frozen as of commit 5da759c (runs/rtl_freeze.rst).
 
 ## Targets and results
 
-Figures are from the flow at commit 9a9edce (tile run 7, top runs 6 to 8 and the top ECO) and the runs named in
-the last column; runs/ holds the records and runs/runs.rst the table of runs. "Flat 1" is the
-flat timing script on top run 8 with tile run 7.
+Figures are from the flow at commit 9a9edce (tile run 7, top runs 6 to 8 and the top ECO) and
+the runs named in the last column; runs/ holds the records and runs/runs.rst the table of runs.
+"Flat 1" is the flat timing script on top run 8 with tile run 7.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
