@@ -310,7 +310,12 @@ database then read the netlist, which run 8's could not offer::
    fail unlisted/func: 174 crossings with no [[crossing]] entry: rst_n (asynchronous) to u_reset_sync.stage[0][0] (core_clk), ...
    fail unread_input: 38 unread inputs not listed under [[allow]]: haddr[0], haddr[1], hburst[0], ...
 
-Parasitics and corners pass. The shift-mode hop at the fabric domain's read select is still 430
+Parasitics, corners, sdc, constrained and exceptions pass. Port skew fell from 197 to 125 ps
+with the split of the skid registers' leaf net::
+
+   fail port_skew/func/SS/core_clk: 0.1249 ns (at most 0.0625), u_input_stage.skid_uop[214]$_DFFE_PP_/CLK at 0.6823, mean 0.5574; 94 of 899 port registers over
+
+The shift-mode hop at the fabric domain's read select is still 430
 ps short: the ECO's second hold pass holds ``test_mode`` high under the functional constraints,
 which time these hops against the core clock at 1.25 ns with the functional budgets, and repair
 left them alone. The supply pins stayed unconnected through the ECO's global connection, for a

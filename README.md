@@ -44,9 +44,9 @@ the runs named in the last column; runs/ holds the records and runs/runs.rst the
 | Static IR drop at 1.25x full load | at most 3% per rail (0.8% tile, 1.6% top) | tile 0.18% (1.29 mV), map in runs/dq_tile_ir_VDD.png; **top not measured** (its activity needs the netlist that yosys rejects) | tile 7 |
 | Mutants | 26 of 30, and 14 of 20 in control logic | top draw 29 of 30 and 16 of 20; tile draw 29 of 30 and 14 of 20 | top 8, `--only mutants` |
 | Coverage | 90% of lines and branches | top 100% of lines, 98.0% of branches; tile instance 98.5% and 91.5% with the test clock arm excluded | top 8, tile 7 |
-| Clocks | skew and port skew from sign-off | tile skew 41 ps, port registers 29 ps; **top port skew 197 ps** against 62.5 (94 of 899 port registers) | tile 7, top 8 |
+| Clocks | skew and port skew from sign-off | tile skew 41 ps, port registers 29 ps; **top port skew 197 ps** against 62.5 (94 of 899 port registers), **125 ps after the ECO** | tile 7, top 8, top ECO |
 | Cells | planned 23,000 a tile, 15,000 top, 199,000 placed | 15,402 a tile and 21,316 top placed (taps included), 144,532 in all | tile 7, top 6 |
-| Sign-off | SIGNOFF PASS at both levels | tile: 24 checks pass, electrical open; top: 7 pass, 10 more pass but fail on pending rows written before the run, 14 open; top ECO (timing, grid and logic only): corners and parasitics pass | tile 7, top 8, top ECO |
+| Sign-off | SIGNOFF PASS at both levels | tile: 24 checks pass, electrical open; top: 7 pass, 10 more pass but fail on pending rows written before the run, 14 open; top ECO (timing, grid and logic only): corners, parasitics, sdc, constrained and exceptions pass | tile 7, top 8, top ECO |
 
 ## Open
 
@@ -66,7 +66,7 @@ the runs named in the last column; runs/ holds the records and runs/runs.rst the
 - **Top port skew** is 197 ps against 62.5 ps in run 8: the input skid registers hang on a 129 um
   register-tree leaf net, whose leaf buffer takes 231 ps at SS, so they are clocked about 200 ps
   after the mean, and their input paths carry up to 25 hold buffers in series. The ECO split the
-  net, yet the flow's report still gives the top's registers 233 to 725 ps of insertion.
+  net, and port skew fell to 125 ps (skid registers at 682 ps against a mean of 557 ps at SS).
 - **Top configuration gaps** found once the netlist could be read: the tiles' scan inputs differ
   from the RTL because the chains are stitched after synthesis (equiv, rtl), 174 crossings need
   `[[crossing]]` entries (the reset synchronizer, the mask and read handshakes), and 38 AHB inputs
