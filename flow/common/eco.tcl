@@ -93,6 +93,19 @@ foreach {name cell worst loads} $heavy {
 }
 puts "eco: $split split buffers"
 
+# Buffers of the barred sizes (*xp*) that an earlier repair left on loaded wires can't be resized,
+# since every size of their class is barred, and top run 8 kept one at 27.5 fF. Those whose output
+# slew passes 100 ps become BUFx4f of the same threshold voltage.
+set swapped 0
+foreach cell [get_cells -hierarchical -quiet -filter "ref_name =~ HB*xp*"] {
+  set output [get_pins -of_objects $cell -filter "direction == output"]
+  if {[get_property $output slew_max] <= 100} continue
+  regsub {^HB[^_]*_} [get_property $cell ref_name] BUFx4f_ new_cell
+  replace_cell $cell $new_cell
+  incr swapped
+}
+puts "eco: $swapped barred buffers swapped"
+
 repair_design_helper
 
 # Pin swaps and buffer removal would change wired nets without moving a cell, so they are left out.
@@ -123,9 +136,25 @@ dq_hold_rounds func
 # With test_mode high, the clock muxes put every domain on the core clock, so the scan hops
 # between domains, which the functional constraints leave untimed, get their hold repair too.
 set_case_analysis 1 [get_ports test_mode]
+
+# An ICG whose SE is held at 1 passes no rising edge in OpenSTA, which left the gated registers
+# untimed here while sign-off times them (shift hold -430 ps in the top ECO). With DQ_ECO_GATES =
+# open, their SE pins are held at 0 in this pass, and the clock passes as a gated one.
+set gate_enables {}
+if {[info exists ::env(DQ_ECO_GATES)] && $::env(DQ_ECO_GATES) eq "open"} {
+  set gate_enables [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ ICG*"] \
+    -filter "lib_pin_name == SE"]
+  set_case_analysis 0 $gate_enables
+  report_worst_slack -min
+}
 repair_timing_helper -hold -skip_pin_swap -skip_buffer_removal
 dq_hold_rounds shift
+if {[llength $gate_enables]} {
+  unset_case_analysis $gate_enables
+}
 set_case_analysis 0 [get_ports test_mode]
+report_worst_slack -max
+report_worst_slack -min
 
 # Cells that repair left as they were are locked while the new and resized ones are legalized, so
 # that only those move and the routed nets of the rest keep their wires.
@@ -145,7 +174,24 @@ foreach {inst status} $locked {
   $inst setPlacementStatus $status
 }
 puts "eco: [expr {[llength $locked] / 2}] unchanged cells held in place"
-global_connect
+
+# global_connect passes over dont_touch cells, which left the supply pins of the top's clock trunk
+# and delay buffers on no net; they are freed for it and held again after.
+proc dq_global_connect {} {
+  set held {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst isDoNotTouch]} {
+      lappend held $inst
+      $inst setDoNotTouch 0
+    }
+  }
+  global_connect
+  foreach inst $held {
+    $inst setDoNotTouch 1
+  }
+  puts "eco: global_connect, [llength $held] dont_touch cells freed for it"
+}
+dq_global_connect
 
 # Every net on a new, resized or moved cell loses its wires and is routed again, and so does every
 # net on a cell that sits within 2 um of one in its row. The router gives access points only to the
@@ -172,6 +218,16 @@ foreach inst [$block getInsts] {
       if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
         dict set touched [$net getName] $net
       }
+    }
+  }
+}
+# With DQ_ECO_REROUTE = all, every signal net loses its wires and keeps its global route. The
+# tile's incremental route stopped at iteration 2 with DRT-1231 on an untouched scan net, twice, and
+# its retry rerouted every net anyway, since the router had already taken the wires.
+if {[info exists ::env(DQ_ECO_REROUTE)] && $::env(DQ_ECO_REROUTE) eq "all"} {
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} {
+      dict set touched [$net getName] $net
     }
   }
 }
@@ -226,7 +282,7 @@ foreach net [$block getNets] {
 puts "eco: $renamed nets renamed apart from cells"
 
 filler_placement $::env(FILL_CELLS)
-global_connect
+dq_global_connect
 check_placement
 
 write_db $::env(RESULTS_DIR)/6_1_fill.odb

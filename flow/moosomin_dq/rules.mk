@@ -62,13 +62,20 @@ moosomin_dq-clean:
 moosomin_dq-eco:
 	mkdir -p $(foreach kind,results logs reports objects,$(BUILD_DIR)/moosomin_dq/$(kind)/asap7/moosomin_dq/eco)
 	$(call orfs_script,moosomin_dq,flow/common/eco.tcl,6_eco,FLOW_VARIANT=eco \
-	  DQ_ECO_SOURCE=$(BUILD_DIR)/moosomin_dq/results/asap7/moosomin_dq/$(moosomin_dq_routed))
+	  DQ_ECO_SOURCE=$(BUILD_DIR)/moosomin_dq/results/asap7/moosomin_dq/$(moosomin_dq_routed) \
+	  DQ_ECO_GATES=open SETUP_SLACK_MARGIN=25 HOLD_SLACK_MARGIN=20 TNS_END_PERCENT=100)
 	cp $(BUILD_DIR)/moosomin_dq/results/asap7/moosomin_dq/eco/6_1_fill.sdc $(BUILD_DIR)/moosomin_dq/results/asap7/moosomin_dq/eco/6_final.sdc
 	$(call orfs,moosomin_dq,FLOW_VARIANT=eco do-6_report do-gds)
 	$(call orfs_script,moosomin_dq,flow/common/report.tcl,6_dq,DQ_STAGE=6_final FLOW_VARIANT=eco)
 	$(call orfs_script,moosomin_dq,flow/moosomin_dq/timing.tcl,6_timing,DQ_STAGE=6_final FLOW_VARIANT=eco)
 
 # the flow's picture of the routed top, made small for runs/
+# a second round on the first round's result, which is kept as the variant eco1
+moosomin_dq-eco-again:
+	rm -rf $(BUILD_DIR)/moosomin_dq/results/asap7/moosomin_dq/eco1
+	cp -a $(BUILD_DIR)/moosomin_dq/results/asap7/moosomin_dq/eco $(BUILD_DIR)/moosomin_dq/results/asap7/moosomin_dq/eco1
+	$(MAKE) moosomin_dq-eco moosomin_dq_routed=eco1
+
 moosomin_dq_routed_from ?= eco
 
 moosomin_dq-routed-picture:

@@ -236,7 +236,9 @@ puts [format "port registers: %d, %d delay buffers, clock arrival %.1f to %.1f p
   [llength $port_clock_pins] $port_delays [tcl::mathfunc::min {*}$arrivals] \
   [tcl::mathfunc::max {*}$arrivals] [register_mean]]
 
-# The repair steps must leave the trunk as it was balanced.
+# The repair steps must leave the trunk as it was balanced. global_connect passes over dont_touch
+# cells, so the trunk is tied to its supplies first.
+global_connect
 foreach inst $::trunk {
   $inst setDoNotTouch true
 }
