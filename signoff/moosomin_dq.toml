@@ -35,3 +35,81 @@ reason = "scan flops are swapped in and stitched after placement; the RTL ties s
 module = "dq_clock_mux"
 text = ["select ? clk1 : clk0"]
 reason = "the test clock is selected only in scan test, which the scan shift simulation runs and the functional bench does not"
+
+[[inserted]]
+hold = { "dq_tile/scan_in*" = 0 }
+stage = "layout"
+reason = "the RTL ties the tiles' scan inputs low, and stitching joins them to the top's chain segment and the tile's first chain after placement. With scan_en low the tile ignores them, so they are compared at 0"
+
+# ahb inputs the slave ignores
+[[allow]]
+what = "unread_input"
+names = ["haddr[0]", "haddr[1]"]
+reason = "every register is a 32-bit word selected by haddr[11:2], so the byte offset is not decoded"
+
+[[allow]]
+what = "unread_input"
+names = ["htrans[0]"]
+reason = "htrans[1] alone separates NONSEQ and SEQ from IDLE and BUSY, and a SEQ beat is served like a NONSEQ one"
+
+[[allow]]
+what = "unread_input"
+names = ["hsize", "hburst"]
+reason = "every access is taken as a single 32-bit word access, and each beat of a burst is decoded as a transfer of its own"
+
+[[allow]]
+what = "unread_input"
+names = ["hprot", "hmastlock"]
+reason = "the registers have no protected or locked accesses, so the slave ignores the protection and lock qualifiers"
+
+[[allow]]
+what = "unread_input"
+names = [
+  "hwdata[8]", "hwdata[9]", "hwdata[10]", "hwdata[11]", "hwdata[12]", "hwdata[13]", "hwdata[14]", "hwdata[15]",
+  "hwdata[16]", "hwdata[17]", "hwdata[18]", "hwdata[19]", "hwdata[20]", "hwdata[21]", "hwdata[22]", "hwdata[23]",
+  "hwdata[24]", "hwdata[25]", "hwdata[26]", "hwdata[27]", "hwdata[28]", "hwdata[29]", "hwdata[30]", "hwdata[31]",
+]
+reason = "CLUSTER_ENABLE is the only writable register and takes one bit per tile from hwdata[7:0]"
+
+# core reset
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset_sync.stage"]
+modes = ["func"]
+reason = "rst_n may fall at any time and reaches the core flops only through the two stages of u_reset_sync, whose output acts as a synchronous reset. In shift mode test_mode bypasses the synchronizer and rst_n is timed against scan_clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reset_sync.stage[0][1]"]
+to = ["u_control.u_core_active_sync.stage"]
+reason = "the synchronized core reset is a level that the fabric samples through a two-stage dq_sync of its own. It gives STATUS[0], the ERROR response to core register accesses and the new mask transfer when the core leaves reset"
+
+# mask and read handshakes
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_control.mask_request", "u_control_core.mask_ack"]
+reason = "four-phase handshake that carries the mask register to the core copy. Each control is a flop that passes through a two-stage dq_sync, and a side starts a new transfer only after the other side's control has returned low"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_control.read_request", "u_control_core.read_ack"]
+reason = "four-phase handshake for a read of a core register. Each control is a flop that passes through a two-stage dq_sync, and a new request waits until both controls are low"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_control.mask_data"]
+to = ["u_control_core.mask"]
+reason = "mask_data is loaded on the hclk edge that raises mask_request and changes only while mask_request and the synchronized mask_ack are both low. The core copy loads it only while its synchronized request is high and mask_ack is still low"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_control.read_select"]
+to = ["u_control_core.read_data"]
+reason = "read_select is written in the address phase of a core register read, no later than read_request rises, and hreadyout stays low until the data returns, so no transfer rewrites it. The core loads read_data only in the cycle in which its synchronized request is high and read_ack is still low"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_control_core.read_data"]
+to = ["u_control.hrdata"]
+reason = "read_data is loaded on the core edge that raises read_ack and not again before the next request, which waits for the acknowledge to return low. hrdata takes it only while the synchronized read_ack and read_request are both high"
