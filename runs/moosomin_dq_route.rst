@@ -323,6 +323,49 @@ reason not yet found. The remaining lines are gaps of the sign-off configuration
 the layout: the tiles' scan inputs are stitched after synthesis, and the crossings and the unread
 AHB inputs need entries with their reasons.
 
+Second ECO round
+----------------
+
+Three faults of the first round were found by reading its database in sta (top ECO, variant
+``eco1``) before a second round was started:
+
+- The 40 supply pins belong to cells marked dont_touch, which ``global_connect`` passes over::
+
+     [WARNING ODB-0383] clk_port_delay8899 is marked do not touch and will be skipped in global connections.
+
+  Freeing them for the call connects all 40 (40 before, 0 after on the ECO's database). The ECO
+  stage and the trunk script now do so.
+- The shift-mode hops were untimed in the round's ``test_mode`` pass. With ``test_mode`` high the
+  block gate's SE is held at 1, and OpenSTA then passes no rising edge through the gate, so the
+  steering and crossbar registers behind it had no clock (``No paths found`` to
+  ``u_control.read_select[2]/SI``). Held at 0 instead, the same session reads -430.02 ps, as
+  sign-off does. The fabric domain's test clock is taken after the core clock's 25 delay buffers,
+  which puts the fabric registers about 490 ps after the block gate's in shift mode.
+- Nets that the round created or rewired had no parasitics in the session, which read only the
+  extracted SPEF, so OpenSTA timed them with no wire. That is most of the 65 ps that setup lost
+  between the estimate and sign-off, and the reason the split clock branches came out later than
+  the round predicted.
+
+The second round (``make moosomin_dq-eco-again``) keeps the first round as ``eco1``. Its session
+estimates every net from its global route and then reads the extracted values back over the nets
+that kept their pins, so repair estimates only what it changes. A probe showed that a second
+``read_spef`` restores the extracted figures exactly (setup -93.91 ps, hold -71.44 ps in the
+flow's session). It also swaps the barred buffers that carry load (14, among them ``wire12535``),
+and repairs with 25 ps of setup and 20 ps of hold margin over every endpoint.
+
+The late skid registers took three attempts. The split buffers at the ends of the long branches
+were first fed from the tree level above, with the branch driver bypassed:
+
+- Attempt 1 stopped in ``repair_design`` with ``[ERROR EST-0104] inconsistent parasitics state``,
+  since the edits came after the estimate.
+- Attempt 2 renamed the rewired nets so that their old parasitics were not read back. Estimated
+  from their global routes, they moved the skid registers' clock from 724.5 to 470.0 ps (flow's
+  session, SS), far past the mean, and another leaf of the same driver by 82 ps. Repair then
+  placed 768 hold buffers, and the incremental global route stopped with GRT-0116 (congestion).
+- Attempt 3 only upsizes the branch driver (BUFx16f) and the four split buffers (BUFx12f), whose
+  nets keep their extracted parasitics. In sta this moves the skid registers from 724.5 to
+  688.2 ps and hold from -71.4 to -14.3 ps, which is not enough for port skew on its own.
+
 Not run or not checked
 ----------------------
 

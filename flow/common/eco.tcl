@@ -79,6 +79,23 @@ set before [dict create]
 foreach inst [[ord::get_db_block] getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
+# A net whose pins an edit changes takes a new name, so that its extracted parasitics, which no
+# longer fit it, are not read back below.
+proc dq_fresh_net {name} {
+  set net [[ord::get_db_block] findNet $name]
+  if {![llength [$net getBTerms]]} {
+    $net rename "${name}_eco"
+  }
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+
+# design edits of the round, when a level names them
+if {[info exists ::env(DQ_ECO_EDITS)] && $::env(DQ_ECO_EDITS) ne ""} {
+  source $::env(DQ_ECO_EDITS)
+}
+
 set split 0
 foreach {name cell worst loads} $heavy {
   foreach group [dq_split_groups $loads 12] {
@@ -89,6 +106,7 @@ foreach {name cell worst loads} $heavy {
       -buffer_name eco_split -net_name eco_split_net
     incr split
   }
+  dq_fresh_net $name
   puts "eco: $name split, worst load slew [format %.0f $worst] ps"
 }
 puts "eco: $split split buffers"
@@ -105,6 +123,18 @@ foreach cell [get_cells -hierarchical -quiet -filter "ref_name =~ HB*xp*"] {
   incr swapped
 }
 puts "eco: $swapped barred buffers swapped"
+
+# Nets that the edits created or changed had no parasitics, and OpenSTA timed them with no wire at
+# all: the first top round read setup -26 ps and hold +10 ps before its route, and sign-off -86
+# and -71 ps after it. Every net is estimated from its global route, and the extracted values are
+# read back over those of the nets that kept their pins and names. Repair then estimates each net
+# it changes from its new global route.
+estimate_parasitics -global_routing
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(DQ_ECO_SOURCE)/6_final.spef
+}
+report_worst_slack -max
+report_worst_slack -min
 
 repair_design_helper
 

@@ -5,7 +5,7 @@ moosomin_dq_results := $(BUILD_DIR)/moosomin_dq/results/asap7/moosomin_dq/base
 
 .PHONY: moosomin_dq-synth moosomin_dq-floorplan moosomin_dq-place moosomin_dq-cts moosomin_dq-grt \
   moosomin_dq-final moosomin_dq-views moosomin_dq-ci moosomin_dq-picture moosomin_dq-routed-picture \
-  moosomin_dq-congestion moosomin_dq-clean
+  moosomin_dq-congestion moosomin_dq-clean moosomin_dq-eco moosomin_dq-eco-again
 
 moosomin_dq-synth:
 	$(call orfs,moosomin_dq,synth)
@@ -63,7 +63,8 @@ moosomin_dq-eco:
 	mkdir -p $(foreach kind,results logs reports objects,$(BUILD_DIR)/moosomin_dq/$(kind)/asap7/moosomin_dq/eco)
 	$(call orfs_script,moosomin_dq,flow/common/eco.tcl,6_eco,FLOW_VARIANT=eco \
 	  DQ_ECO_SOURCE=$(BUILD_DIR)/moosomin_dq/results/asap7/moosomin_dq/$(moosomin_dq_routed) \
-	  DQ_ECO_GATES=open SETUP_SLACK_MARGIN=25 HOLD_SLACK_MARGIN=20 TNS_END_PERCENT=100)
+	  DQ_ECO_GATES=open DQ_ECO_EDITS=$(moosomin_dq_eco_edits) \
+	  SETUP_SLACK_MARGIN=25 HOLD_SLACK_MARGIN=20 TNS_END_PERCENT=100)
 	cp $(BUILD_DIR)/moosomin_dq/results/asap7/moosomin_dq/eco/6_1_fill.sdc $(BUILD_DIR)/moosomin_dq/results/asap7/moosomin_dq/eco/6_final.sdc
 	$(call orfs,moosomin_dq,FLOW_VARIANT=eco do-6_report do-gds)
 	$(call orfs_script,moosomin_dq,flow/common/report.tcl,6_dq,DQ_STAGE=6_final FLOW_VARIANT=eco)
@@ -74,8 +75,9 @@ moosomin_dq-eco:
 moosomin_dq-eco-again:
 	rm -rf $(BUILD_DIR)/moosomin_dq/results/asap7/moosomin_dq/eco1
 	cp -a $(BUILD_DIR)/moosomin_dq/results/asap7/moosomin_dq/eco $(BUILD_DIR)/moosomin_dq/results/asap7/moosomin_dq/eco1
-	$(MAKE) moosomin_dq-eco moosomin_dq_routed=eco1
+	$(MAKE) moosomin_dq-eco moosomin_dq_routed=eco1 moosomin_dq_eco_edits=$(CURDIR)/flow/moosomin_dq/eco_clock.tcl
 
+moosomin_dq_eco_edits ?=
 moosomin_dq_routed_from ?= eco
 
 moosomin_dq-routed-picture:
