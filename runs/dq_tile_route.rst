@@ -246,7 +246,22 @@ its neighbours' nets had been unrouted::
 The retry, a full detailed route again (4,360 violations after its first iteration), was stopped
 with the session, unfinished.
 
+A detailed route that fails part-way has already taken every wire from the database, which is
+why the retry began from nothing. The stage therefore unroutes every signal net of the tile
+(``DQ_ECO_REROUTE=all``, 18,227 nets) and keeps the incremental global route as guides. On 8
+threads the route converged in seven iterations (4,728, 730, 518, 17, 3, 3, 0), 1 h 40 min, with
+93,689 um of wire. The flow's report on the result, and the tile's views written from it one
+corner a session::
+
+   slow: setup WNS 31.0 ps, TNS 0.0 ps, hold WNS 21.8 ps (propagated clocks)
+   fast: setup WNS 111.6 ps, TNS 0.0 ps, hold WNS 1.0 ps (propagated clocks)
+   clock insertion: flops 2660, 293.7 to 335.0 ps, mean 308.1 ps
+
+This round ran with the ECO script of commit c975d0e less two of its additions, the swap of
+barred buffers and the optional clock gate pass (which the tile's rule does not enable). Those
+and the later changes (parasitics of edited nets from their global routes, renamed split nets)
+have not run on the tile, so ``make dq_tile-eco`` from the committed script need not give the
+same database.
+
 Not run or not checked
 ----------------------
-
-- The tile's ECO result and a whole sign-off run on it.

@@ -4,7 +4,7 @@ CI_FLOW += dq_tile-ci
 dq_tile_results := $(BUILD_DIR)/dq_tile/results/asap7/dq_tile/base
 
 .PHONY: dq_tile-synth dq_tile-floorplan dq_tile-place dq_tile-abstract dq_tile-cts dq_tile-grt dq_tile-final \
-  dq_tile-views dq_tile-ci dq_tile-picture dq_tile-eco dq_tile-clean
+  dq_tile-views dq_tile-ci dq_tile-picture dq_tile-routed-picture dq_tile-eco dq_tile-clean
 
 dq_tile-synth:
 	$(call orfs,dq_tile,synth)
@@ -51,6 +51,11 @@ dq_tile-clean:
 dq_tile-picture:
 	$(call orfs,dq_tile,3_place.odb.def)
 	$(PYTHON_EXE) flow/common/picture.py $(dq_tile_results)/3_place.odb.def runs/dq_tile_placed.png --lef $(ASAP7_LEFS)
+
+# the flow's picture of the routed tile, made small for runs/
+dq_tile-routed-picture:
+	convert $(BUILD_DIR)/dq_tile/reports/asap7/dq_tile/eco/final_routing.webp.png \
+	  -resize 480x -colors 64 runs/dq_tile_routed.png
 
 # timing ECO on the routed database, as a flow variant of its own
 dq_tile-eco:

@@ -70,14 +70,15 @@ moosomin_dq-eco:
 	$(call orfs_script,moosomin_dq,flow/common/report.tcl,6_dq,DQ_STAGE=6_final FLOW_VARIANT=eco)
 	$(call orfs_script,moosomin_dq,flow/moosomin_dq/timing.tcl,6_timing,DQ_STAGE=6_final FLOW_VARIANT=eco)
 
-# the flow's picture of the routed top, made small for runs/
+moosomin_dq_eco_edits ?=
+
 # a second round on the first round's result, which is kept as the variant eco1
 moosomin_dq-eco-again:
 	rm -rf $(BUILD_DIR)/moosomin_dq/results/asap7/moosomin_dq/eco1
 	cp -a $(BUILD_DIR)/moosomin_dq/results/asap7/moosomin_dq/eco $(BUILD_DIR)/moosomin_dq/results/asap7/moosomin_dq/eco1
 	$(MAKE) moosomin_dq-eco moosomin_dq_routed=eco1 moosomin_dq_eco_edits=$(CURDIR)/flow/moosomin_dq/eco_clock.tcl
 
-moosomin_dq_eco_edits ?=
+# the flow's picture of the routed top, made small for runs/
 moosomin_dq_routed_from ?= eco
 
 moosomin_dq-routed-picture:
