@@ -263,5 +263,16 @@ and the later changes (parasitics of edited nets from their global routes, renam
 have not run on the tile, so ``make dq_tile-eco`` from the committed script need not give the
 same database.
 
+The whole ``signoff run`` on the ECO's result passes, and its figures are recorded in
+runs/signoff.csv::
+
+   SIGNOFF PASS dq_tile: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
+   figures: bench_accept_rate=4 synth_cells=15963 die_area_um2=3948.5 core_area_um2=3813.6 cell_area_um2=2627.1 wire_length_um=93690 power_mw=2.3772 period_ns=1.25 setup_slack_ns=0.031034 hold_slack_ns=0.004175 timed_endpoints=13666 exceptions=2 excepted_endpoints=0
+
+Electrical, which failed at 48 scan enable pins in run 7, passes. Hold keeps 4.2 ps at its worst,
+so little of the 4 to 6 ps that flat timing can take from a block is left. The IR map from this
+run's analysis (``make ir-map``) reads a worst drop of 1.27 mV on VDD and 1.15 mV on VSS (0.18% and
+0.16% of 0.7 V), in runs/dq_tile_ir_VDD.png and runs/dq_tile_ir_VSS.png.
+
 Not run or not checked
 ----------------------
