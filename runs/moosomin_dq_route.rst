@@ -366,6 +366,96 @@ were first fed from the tree level above, with the branch driver bypassed:
   nets keep their extracted parasitics. In sta this moves the skid registers from 724.5 to
   688.2 ps and hold from -71.4 to -14.3 ps, which is not enough for port skew on its own.
 
+Attempt 3 went on to route. Before its route, its own estimate read::
+
+   worst slack max -42.85     (after the edits and the barred buffer swap)
+   final |       0 |     700 |       97 |     45 |     0 |    +0.1% |  -27.779 |   -61332.2 |    -1575.0 |    434 | u_input_stage.skid_uop\[232\]$_DFFE_PP_/D
+   [INFO RSZ-0032] Inserted 788 hold buffers.
+   worst slack min -430.02    (test_mode high, block gate SE at 0)
+   [INFO RSZ-0032] Inserted 32 hold buffers.
+   eco: global_connect, 20 dont_touch cells freed for it
+   eco: 8620 nets unrouted for rerouting
+
+Its detailed route converged in ten iterations (22,390, 3,637, 2,394, 330, 104, 64, 43, 19, 19,
+0), about 2 h 30 min on 8 threads. The GDS merges the tile's ECO. The flow's report reads the tile's
+new views::
+
+   slow: setup WNS -122.4 ps, TNS -34274.7 ps, hold WNS -25.0 ps, TNS -45.3 ps
+   fast: setup WNS 253.7 ps, TNS 0.0 ps, hold WNS -13.3 ps, TNS -13.3 ps
+   setup violations 788, hold violations 4
+     u_input_stage.skid_uop                     571 endpoints, worst  -122.4 ps
+
+Setup again lost about 95 ps between the round's estimate and the routed result, so the unestimated
+nets were not the main cause. On the worst path the tile's ``warm`` output arrives 513.6 ps after
+the tile's clock pin in the ECO tile's view, against 491.6 ps in run 7's view that the round
+repaired against, a rebuffer inserted by repair sits behind 81.5 ps of wire, and three hold buffers
+(87 ps) from the 20 ps hold margin stand on the skid register's D input::
+
+   226.7  226.7 ^ g_tile[0].u_tile/clk (dq_tile)
+   513.6  740.3 ^ g_tile[0].u_tile/warm (dq_tile)
+    81.5  871.1 ^ rebuffer12880/A (BUFx3_ASAP7_75t_L)
+    28.8 1765.0 v hold12245/Y (BUFx2_ASAP7_75t_R)
+    28.9 1794.0 v hold11364/Y (BUFx2_ASAP7_75t_R)
+    28.6 1822.6 v hold12246/Y (BUFx2_ASAP7_75t_R)
+         -122.4   slack (VIOLATED)
+
+The whole ``signoff run`` on this round (with the tile's ECO as macro, ``--record``) passes grid,
+which failed in every earlier top run, and the netlist checks, gatesim, power, ir and lvs. Its
+timing lines::
+
+   fail setup/func/SS: -0.12239 ns (at least 0), g_tile[0].u_tile/warm to u_input_stage.skid_uop[182]$_DFFE_PP_/D; 784 of 5196 endpoints miss, by 34.2 ns in all
+   fail hold/func/SS: -0.025018 ns (at least 0), u_steering.rank[0]$_SDFF_PN0_/QN to u_steering.hold_strobe[6]$_SDFF_PN0_/SI; 4 of 5145 endpoints miss
+   fail hold/func/FF: -0.015205 ns (at least 0), u_steering.rank[0]$_SDFF_PN0_/QN to u_steering.hold_strobe[6]$_SDFF_PN0_/SI; 1 of 5145 endpoints miss
+   fail hold/shift/SS: -0.36605 ns (at least 0), hwrite to u_control.hreadyout$_SDFF_PP1_/D; 53 of 7104 endpoints miss, by 6.059 ns in all
+   fail slew/func/SS: 57 pins over; worst _19875_/Y 0.3999 ns (at most 0.32)
+
+The scan hops into the fabric domain now hold in shift mode. What remains there are the AHB inputs
+into the fabric registers: in shift mode the fabric registers are clocked about 490 ps late, and
+the functional constraints time those inputs against the fabric clock, which ``test_mode`` stops,
+so the round's shift pass could not see them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (sign-off)
+     - Top run 8
+     - First ECO round
+     - Second ECO round
+   * - setup, SS
+     - -57.1 ps (235)
+     - -85.6 ps (383)
+     - -122.4 ps (784)
+   * - hold, func
+     - -167.0 ps (FF)
+     - -71.4 ps (FF)
+     - -25.0 ps (SS), -15.2 ps (FF)
+   * - hold, shift
+     - -438.8 ps
+     - -430.0 ps
+     - -366.1 ps (AHB inputs)
+   * - slew over 0.32 ns
+     - 180 pins
+     - 93 pins
+     - 57 pins
+   * - supply pins on no net
+     - 40
+     - 40
+     - 0
+
+``make flat-timing`` on this round with the tile's ECO ("flat 2")::
+
+   flat slow: setup WNS -159.6 ps, TNS -35872.5 ps, hold WNS -25.0 ps, TNS -192.1 ps
+   flat fast: setup WNS 232.3 ps, TNS 0.0 ps, hold WNS -25.2 ps, TNS -943.2 ps
+   clock top     1909 registers, insertion 232.1 to 657.6 ps, mean 574.2 ps, spread 425.5 ps
+   clock tile0   2660 registers, insertion 507.3 to 548.5 ps, mean 521.6 ps, spread 41.2 ps
+
+Flat setup is 37 ps worse than through the tile's view, as in flat 1, and flat hold at FF
+(-25.2 ps, 105 endpoints) is worse than sign-off's at FF (-15.2 ps, one endpoint). ``make
+scan-shift-moosomin_dq`` on the two netlists found eight top chains of 2,896 to 2,899 flops, and
+its simulation had not finished when this record was written. The IR maps from the run's analysis (``make ir-map``) read a worst drop of 4.17 mV on VDD and
+5.50 mV on VSS (0.60% and 0.79% of 0.7 V), in runs/moosomin_dq_ir_VDD.png and
+runs/moosomin_dq_ir_VSS.png.
+
 Not run or not checked
 ----------------------
 

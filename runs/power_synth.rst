@@ -370,3 +370,22 @@ Not measured
   run used the copy taken at the start of its build (``build/power/src``). An edit made during a
   build is picked up by the next ``make power-synth``.
 - The fan-in attribution gives logic shared by several register groups to the first in name order.
+
+Routed netlists (power 2)
+-------------------------
+
+The same three runs were repeated on the routed netlists with their extracted parasitics (``make
+power-synth`` with the netlists and SPEF files of the tile's ECO and of the top's first ECO round,
+``eco1``, which is what ``make power-final`` does with the signed-off variants). The figures now
+contain the clock trees, the hold and repair buffers and the wire capacitance::
+
+   P_full 35.9385 mW, P_two 25.1537 mW, P_idle 5.2954 mW
+   I 0.3539 mW, F 2.1514 mW, R 18.7276 mW
+   P_idle / P_full 0.147, limit 0.18, met
+   P_two / P_full 0.700, limit 0.40, missed
+   R / P_full 0.521, limit 0.20 - 8 I / P_full = 0.121, missed
+
+Idle power still meets its target at 14.7%, and two clusters at full rate still draw 70.0% of full
+load, as on the synthesized netlists (69.2%). The top's second ECO round, the variant that its last
+sign-off run read, added hold and repair buffers to this netlist and was not measured. The
+simulation still has zero delay, so glitch power is not counted, and only the TT corner was read.

@@ -139,6 +139,16 @@ over all layers. Area is the die. The records beside this table give the reports
      - 0 (router and deck)
      - 67.392 x 58.590
      - dq_tile_route.rst
+   * - tile ECO
+     - ECO on tile run 7: scan enable splits, hold, every net rerouted on 8 threads
+     - GDS, whole sign-off (SIGNOFF PASS, recorded)
+     - +31.0
+     - 0
+     - +4.2
+     - 0
+     - 0 (router and deck)
+     - 67.392 x 58.590
+     - dq_tile_route.rst
    * - top 6
      - tile run 7 placed views, M6 open over the tiles
      - placement
@@ -189,6 +199,17 @@ over all layers. Area is the die. The records beside this table give the reports
      - 0 (router)
      - 295.056 x 147.150
      - moosomin_dq_route.rst
+   * - top ECO 2
+     - second round on the first: skid branch upsized, barred buffers swapped, estimated edits,
+       shift pass with the block gate's SE at 0, supply pins of dont_touch cells
+     - GDS, whole sign-off (recorded)
+     - -122.4
+     - -34,200 (784 endpoints)
+     - -25.0 (func, SS); -366.1 (shift, SS)
+     - 0
+     - 0 (router)
+     - 295.056 x 147.150
+     - moosomin_dq_route.rst
    * - flat 1
      - top run 8 with tile run 7, flat in sta
      - timing
@@ -199,8 +220,28 @@ over all layers. Area is the die. The records beside this table give the reports
      -
      -
      - moosomin_dq_route.rst
+   * - flat 2
+     - top ECO 2 with the tile ECO, flat in sta
+     - timing
+     - -159.6
+     - -35,872.5
+     - -25.0 (SS); -25.2 (FF)
+     -
+     -
+     -
+     - moosomin_dq_route.rst
    * - power 1
      - both, synthesized netlists
+     - gate-level activity
+     -
+     -
+     -
+     -
+     -
+     -
+     - power_synth.rst
+   * - power 2
+     - both, routed netlists of the tile ECO and the first top ECO round, with SPEF
      - gate-level activity
      -
      -

@@ -13,6 +13,7 @@ TILE_DIR ?= $(patsubst %/dq_tile.lef,%,$(firstword $(wildcard $(tile_results)/ec
 TILE_LEF ?= $(TILE_DIR)/dq_tile.lef
 TILE_SLOW_LIB ?= $(TILE_DIR)/dq_tile_slow.lib
 TILE_FAST_LIB ?= $(TILE_DIR)/dq_tile_fast.lib
+TILE_TYPICAL_LIB ?= $(TILE_DIR)/dq_tile_typical.lib
 export ADDITIONAL_LEFS = $(TILE_LEF)
 # the tile's routed layout, merged into the top's GDS
 export ADDITIONAL_GDS = $(TILE_DIR)/6_final.gds
@@ -27,6 +28,7 @@ export CORNER = WC
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(TILE_SLOW_LIB)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(TILE_FAST_LIB)
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(TILE_TYPICAL_LIB)
 export LAYER_PARASITICS_FILE = $(top)/setup.tcl
 
 # synthesis
