@@ -399,9 +399,16 @@ repaired against, a rebuffer inserted by repair sits behind 81.5 ps of wire, and
     28.6 1822.6 v hold12246/Y (BUFx2_ASAP7_75t_R)
          -122.4   slack (VIOLATED)
 
-The whole ``signoff run`` on this round (with the tile's ECO as macro, ``--record``) passes grid,
-which failed in every earlier top run, and the netlist checks, gatesim, power, ir and lvs. Its
-timing lines::
+The whole ``signoff run`` on this round (with the tile's ECO as macro, ``--record``, 25 minutes on
+12 cores) leaves only slack, clocks and electrical open. Grid, which failed in every earlier top
+run, passes, and so do the netlist checks, gatesim, power, ir, lvs, drc (the kit's deck on 90 of
+450 windows) and levels::
+
+   SIGNOFF OPEN moosomin_dq (not signed off): 26 passed; open: slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, faults, record
+   fail port_skew/func/SS/core_clk: 0.067535 ns (at most 0.0625), u_steering.s1_ready[0]$_DFF_P_/CLK at 0.6169, mean 0.5493; 1 of 899 port registers over
+   fail slew/func/TT: 60.065 ps (at most 60), u_control.u_core_active_sync.stage[0][0]$_DFF_P_/CLK; 1 of 1909 pins over
+
+Its timing lines::
 
    fail setup/func/SS: -0.12239 ns (at least 0), g_tile[0].u_tile/warm to u_input_stage.skid_uop[182]$_DFFE_PP_/D; 784 of 5196 endpoints miss, by 34.2 ns in all
    fail hold/func/SS: -0.025018 ns (at least 0), u_steering.rank[0]$_SDFF_PN0_/QN to u_steering.hold_strobe[6]$_SDFF_PN0_/SI; 4 of 5145 endpoints miss
@@ -451,16 +458,24 @@ so the round's shift pass could not see them.
 
 Flat setup is 37 ps worse than through the tile's view, as in flat 1, and flat hold at FF
 (-25.2 ps, 105 endpoints) is worse than sign-off's at FF (-15.2 ps, one endpoint). ``make
-scan-shift-moosomin_dq`` on the two netlists found eight top chains of 2,896 to 2,899 flops, and
-its simulation had not finished when this record was written. The IR maps from the run's analysis (``make ir-map``) read a worst drop of 4.17 mV on VDD and
+scan-shift-moosomin_dq`` on the two netlists flushed every chain::
+
+   scan shift passed: 8 chains, flops 2899 2899 2899 2899 2899 2899 2899 2896, inverted 1 1 1 1 1 1 1 0, at least 128 bits compared on each
+
+The IR maps from the run's analysis (``make ir-map``) read a worst drop of 4.17 mV on VDD and
 5.50 mV on VSS (0.60% and 0.79% of 0.7 V), in runs/moosomin_dq_ir_VDD.png and
 runs/moosomin_dq_ir_VSS.png.
 
 Not run or not checked
 ----------------------
 
-- The whole sign-off run on the top ECO (only timing, grid and the logic checks ran), and flat
-  timing, scan shift simulation, power and the IR map on its result.
-- The trunk script's repair order and net names, changed after run 7, have not run in the flow.
+- The first ECO round had only a partial sign-off run, and the second round's result was not
+  measured by the power script (power 2 read the first round's netlist).
+- The second round repaired against run 7's tile views, and its session never read the ECO
+  tile's views that sign-off reads.
+- The trunk script's repair order, net names and the supply connection before the trunk is held,
+  changed after run 7, have not run in the flow.
+- No third ECO round was started, so the setup and hold misses above stand at the second
+  round's figures.
 - The placement of run 6 read the placed tile's views, and the later steps the routed tile's.
   ``make`` builds the top against the routed tile's views throughout.

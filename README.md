@@ -11,20 +11,24 @@ AHB-Lite control slave.
 ![Placed top: eight tiles in two rows, top logic in the west channel, spine and strips](runs/moosomin_dq_placed.png)
 
 The design is **not signed off**. The tile is signed off: its ECO (tile ECO, on tile run 7) gives
-**SIGNOFF PASS dq_tile** in a whole `signoff run`, recorded in runs/signoff.csv. The top is routed to GDS
-with the tile's ECO merged, and a second ECO round on it ("top ECO 2") fixed the supply pins, the
-scan hops of shift mode and nearly all of the port skew. Its whole `signoff run` still misses setup
-by 122 ps (skid registers behind the tiles' `warm` output), hold by 25 ps in the functional mode
-and by 366 ps in shift mode (AHB inputs into the fabric registers), and slew at 57 pins. The RTL is
-frozen as of commit 5da759c (runs/rtl_freeze.rst).
+**SIGNOFF PASS dq_tile** in a whole `signoff run`, recorded in runs/signoff.csv. The top is routed
+to GDS with the tile's ECO merged, and a second ECO round on it ("top ECO 2") fixed the supply pins,
+the scan hops of shift mode and nearly all of the port skew. Its whole `signoff run` passes 26
+checks (drc, lvs, ir, gatesim, equivalence and crossings among them) and still misses setup by 122
+ps (skid registers behind the tiles' `warm` output), hold by 25 ps in the functional mode and by 366
+ps in shift mode (AHB inputs into the fabric registers), and slew at 57 pins. The RTL is frozen as
+of commit 5da759c (runs/rtl_freeze.rst).
 
 ![Routed top: M7 north over the tiles, M6 along the strips and the spine](runs/moosomin_dq_routed.png)
 
+![Routed tile after its ECO](runs/dq_tile_routed.png)
+
 ## Targets and results
 
-Figures are from the flow at commit f1795c3 (tile ECO, top ECO 2, flat 2, power 2) unless the
-last column names an earlier run; runs/ holds the records and runs/runs.rst the table of runs.
-"Top ECO 2" is the second ECO round on top run 8, "flat 2" the flat timing script on top ECO 2 with
+Figures are from the flow at commit f1795c3 (top ECO 2, flat 2, power 2; the tile ECO ran with the
+earlier script that runs/dq_tile_route.rst describes) unless the last column names an earlier run;
+runs/ holds the records and runs/runs.rst the table of runs. "Top ECO 2" is the second ECO round,
+made on the first round's result for top run 8, "flat 2" the flat timing script on top ECO 2 with
 the tile ECO, and "power 2" the power script on the routed netlists of the tile ECO and the first
 top ECO round.
 
@@ -45,9 +49,9 @@ top ECO round.
 | Static IR drop at 1.25x full load | at most 3% per rail (0.8% tile, 1.6% top) | tile 0.18% (1.27 mV); top 0.60% VDD, 0.79% VSS (`make ir-map`), maps in runs/ | tile ECO, top ECO 2 |
 | Mutants | 26 of 30, and 14 of 20 in control logic | top draw 29 of 30 and 16 of 20; tile draw 29 of 30 and 14 of 20 | top 8, tile ECO |
 | Coverage | 90% of lines and branches | top 100% of lines, 98.0% of branches; tile instance 98.5% and 91.5% with the test clock arm excluded | top 8, tile 7 |
-| Clocks | skew and port skew from sign-off | tile port registers 28.7 ps; **top port skew 67.5 ps** against 62.5 (1 of 899 port registers, 94 and 125 ps after the first ECO round), clock slew 60.065 ps against 60 at one pin (TT) | tile ECO, top ECO 2 |
+| Clocks | skew and port skew from sign-off | tile port registers 28.7 ps; **top port skew 67.5 ps** against 62.5 (1 of 899 port registers; 125 ps at 94 after the first ECO round), clock slew 60.065 ps against 60 at one pin (TT) | tile ECO, top ECO 2 |
 | Cells | planned 23,000 a tile, 15,000 top, 199,000 placed | 15,402 a tile and 21,316 top placed (taps included), 144,532 in all | tile 7, top 6 |
-| Sign-off | SIGNOFF PASS at both levels | **tile: SIGNOFF PASS** (26 checks); top: see the list below | tile ECO, top ECO 2 |
+| Sign-off | SIGNOFF PASS at both levels | **tile: SIGNOFF PASS** (26 checks); **top: SIGNOFF OPEN**, 26 checks pass, slack, clocks and electrical open (both recorded) | tile ECO, top ECO 2 |
 
 ## Open
 
@@ -74,8 +78,8 @@ top ECO round.
   the same proportion and are not expected to reach 40%. Idle power (14.7%) meets its target.
 - The tile's ECO ran with an earlier copy of the ECO script (runs/dq_tile_route.rst names the
   differences), so `make dq_tile-eco` need not give the signed-off database.
-- The ECO's session, even with edited nets estimated from their global routes, read setup about
-  90 ps better than sign-off after the route on both top rounds.
+- The ECO's session read setup 60 ps (first round) and 95 ps (second round, with edited nets
+  estimated from their global routes) better than sign-off did after the route.
 - Mutant survivors: in the tile draw, the history's valid bits and reset, the history and tile
   gates held open, and the allocation pointer, which only picks among equivalent free entries; in
   the top draw, the tile history gate's enable terms and the history valid bits. The tile's control
