@@ -466,6 +466,25 @@ The IR maps from the run's analysis (``make ir-map``) read a worst drop of 4.17 
 5.50 mV on VSS (0.60% and 0.79% of 0.7 V), in runs/moosomin_dq_ir_VDD.png and
 runs/moosomin_dq_ir_VSS.png.
 
+A probe of the routed database in sta (SS and FF loaded, the flow's constraints) counted the hold
+buffers that stand directly ahead of each failing setup endpoint, and the hold slack there::
+
+   EP u_input_stage.skid_uop[182]$_DFFE_PP_/D            setup  -122.4 hold    66.8 holdbufs 3
+   EP u_input_stage.skid_uop[107]$_DFFE_PP_/D            setup  -120.5 hold    56.5 holdbufs 3
+   EP u_input_stage.skid_uop[284]$_DFFE_PP_/D            setup  -113.1 hold    59.0 holdbufs 1
+   holdbuf chain 0: 615 endpoints
+   holdbuf chain 1: 133 endpoints
+   holdbuf chain 2: 11 endpoints
+   holdbuf chain 3: 27 endpoints
+   endpoints with removable hold buffers: 133
+
+Most of those buffers were placed by the first round, while the skid registers were clocked late;
+with the upsized branch they have 40 to 67 ps of hold to spare. Taking out one or two buffers of
+about 29 ps at 133 endpoints keeps 10 ps of hold and gains that much setup there, but 615 failing
+endpoints have no hold buffer at all, so the path from the tiles' ``warm`` output through the skid
+enables must also become faster (the tile's output budget for ``warm``, or a register stage), which
+is work for the RTL and the tile rather than for an ECO.
+
 Not run or not checked
 ----------------------
 

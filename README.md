@@ -42,7 +42,7 @@ top ECO round.
 | Tile utilization at placement | 62% | 62.1% with taps (flow report); 68.9% after the ECO (cell area 2627.1 of 3813.6 um2, sign-off) | tile 7, tile ECO |
 | Top channels | at most 10 um | west 9.936, spine 9.990, strips 9.990 um; gaps 5.184 um | top 6 |
 | Top outline | about 2:1 | 295.056 x 147.150 um, 2.01 | top 6 |
-| SLVT share | at most 35% of cells | tile 7.3% routed; top 18.9% at placement | tile 7, top 6 |
+| SLVT share | at most 35% of cells | tile 7.2%, top 27.0% (flow report of each ECO) | tile ECO, top ECO 2 |
 | Routing | no overflow, no violation | tile 0 and 0 (ECO rerouted every net); top 0 overflow, 0 violations after ten iterations | tile ECO, top ECO 2 |
 | Idle power | at most 18% of full load | 14.7% (routed netlists), 12.3% (synthesized) | power 2, power 1 |
 | Two clusters at full rate | at most 40% of full load | **70.0%, missed** (routed netlists); 69.2% (synthesized) | power 2, power 1 |
@@ -50,7 +50,7 @@ top ECO round.
 | Mutants | 26 of 30, and 14 of 20 in control logic | top draw 29 of 30 and 16 of 20; tile draw 29 of 30 and 14 of 20 | top 8, tile ECO |
 | Coverage | 90% of lines and branches | top 100% of lines, 98.0% of branches; tile instance 98.5% and 91.5% with the test clock arm excluded | top 8, tile 7 |
 | Clocks | skew and port skew from sign-off | tile port registers 28.7 ps; **top port skew 67.5 ps** against 62.5 (1 of 899 port registers; 125 ps at 94 after the first ECO round), clock slew 60.065 ps against 60 at one pin (TT) | tile ECO, top ECO 2 |
-| Cells | planned 23,000 a tile, 15,000 top, 199,000 placed | 15,402 a tile and 21,316 top placed (taps included), 144,532 in all | tile 7, top 6 |
+| Cells | planned 23,000 a tile, 15,000 top, 199,000 placed | 15,402 a tile and 21,316 top at placement (taps included), 144,532 in all; after routing and the ECOs 18,374 a tile and 26,853 top, 173,845 in all | tile 7, top 6, tile ECO, top ECO 2 |
 | Sign-off | SIGNOFF PASS at both levels | **tile: SIGNOFF PASS** (26 checks); **top: SIGNOFF OPEN**, 26 checks pass, slack, clocks and electrical open (both recorded) | tile ECO, top ECO 2 |
 
 ## Open
@@ -60,8 +60,9 @@ top ECO round.
   view (491.6 ps in run 7's). The second ECO round estimated -27.8 ps before its route, and the
   routed result lost 95 ps to the new tile view, repair buffers behind long wires, and hold
   buffers from its 20 ps margin on the skid registers' D inputs. The first round had -85.6 ps and
-  run 8 -57.1 ps. Each ECO round of the top takes about 2.5 hours of detailed routing, and a
-  third round was not started.
+  run 8 -57.1 ps. At 133 failing endpoints one or two hold buffers could go with 10 ps of hold
+  kept, but 615 have none, so the `warm` path itself must become faster. Each ECO round of the
+  top takes about 2.5 hours of detailed routing, and a third round was not started.
 - **Top hold.** In the functional mode 4 endpoints miss by up to 25.0 ps (SS). In shift mode the
   scan hops now hold, and 53 AHB inputs into the fabric registers miss by up to 366.1 ps: with
   `test_mode` high the fabric domain's clock comes from the core clock after its 25 delay buffers,
@@ -91,9 +92,10 @@ top ECO round.
   bench's `core_reset`, `fabric_reset` and `mask_changes` tests.
 - The bench never raises `test_mode`, so the test clock and reset bypass are covered only by the
   scan shift simulation.
-- Cell count: 144,532 placed against the planned 199,000, with `ENTRIES` at 26, the largest
-  accepted value. No logic is added to reach a size. The specification's locked `cells` figures
-  (46,000 for the tile, 30,000 for the top) are twice the requirements' estimates.
+- Cell count: 144,532 placed (173,845 after routing and the ECOs) against the planned 199,000, with
+  `ENTRIES` at 26, the largest accepted value. No logic is added to reach a size. The
+  specification's locked `cells` figures (46,000 for the tile, 30,000 for the top) are twice the
+  requirements' estimates.
 - The hand-off SDC files source the sign-off installation's `at_mean_arrival` procedure for their
   port budgets (see the integration notes).
 
