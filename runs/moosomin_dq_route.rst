@@ -342,9 +342,9 @@ Three faults of the first round were found by reading its database in sta (top E
   sign-off does. The fabric domain's test clock is taken after the core clock's 25 delay buffers,
   which puts the fabric registers about 490 ps after the block gate's in shift mode.
 - Nets that the round created or rewired had no parasitics in the session, which read only the
-  extracted SPEF, so OpenSTA timed them with no wire. That is most of the 65 ps that setup lost
-  between the estimate and sign-off, and the reason the split clock branches came out later than
-  the round predicted.
+  extracted SPEF, so OpenSTA timed them with no wire. This explains why the split clock branches
+  came out later than the round predicted, and was taken for the main part of the 65 ps that
+  setup lost between the estimate and sign-off. The second round showed that it is not.
 
 The second round (``make moosomin_dq-eco-again``) keeps the first round as ``eco1``. Its session
 estimates every net from its global route and then reads the extracted values back over the nets
@@ -388,8 +388,8 @@ new views::
 Setup again lost about 95 ps between the round's estimate and the routed result, so the unestimated
 nets were not the main cause. On the worst path the tile's ``warm`` output arrives 513.6 ps after
 the tile's clock pin in the ECO tile's view, against 491.6 ps in run 7's view that the round
-repaired against, a rebuffer inserted by repair sits behind 81.5 ps of wire, and three hold buffers
-(87 ps) from the 20 ps hold margin stand on the skid register's D input::
+repaired against, a rebuffer that this round's repair inserted sits behind 81.5 ps of wire, and
+three hold buffers (87 ps) that the first round placed stand on the skid register's D input::
 
    226.7  226.7 ^ g_tile[0].u_tile/clk (dq_tile)
    513.6  740.3 ^ g_tile[0].u_tile/warm (dq_tile)

@@ -57,10 +57,11 @@ top ECO round.
 
 - **Top setup: -122.4 ps at SS** (784 endpoints, top ECO 2). The skid registers' enables come from
   the tiles' `warm` output, whose arrival is 513.6 ps after the tile's clock pin in the ECO tile's
-  view (491.6 ps in run 7's). The second ECO round estimated -27.8 ps before its route, and the
-  routed result lost 95 ps to the new tile view, repair buffers behind long wires, and hold
-  buffers from its 20 ps margin on the skid registers' D inputs. The first round had -85.6 ps and
-  run 8 -57.1 ps. At 133 failing endpoints one or two hold buffers could go with 10 ps of hold
+  view (491.6 ps in run 7's). The second ECO round estimated -27.8 ps before its route against run 7's
+  tile views. The routed result lost 95 ps, 22 ps of it to the new tile view and much of the rest
+  to its own repair buffers, which sit behind long wires after legalization. Hold buffers that the
+  first round placed on the skid registers' D inputs, now with 40 to 67 ps of hold to spare, cost
+  further setup. The first round had -85.6 ps and run 8 -57.1 ps. At 133 failing endpoints one or two hold buffers could go with 10 ps of hold
   kept, but 615 have none, so the `warm` path itself must become faster. Each ECO round of the
   top takes about 2.5 hours of detailed routing, and a third round was not started.
 - **Top hold.** In the functional mode 4 endpoints miss by up to 25.0 ps (SS). In shift mode the
@@ -85,10 +86,10 @@ top ECO round.
   gates held open, and the allocation pointer, which only picks among equivalent free entries; in
   the top draw, the tile history gate's enable terms and the history valid bits. The tile's control
   score stands exactly at its bar.
-- Weaknesses that no check judges: every synchronizer's first stage also drives the SI pin of the
-  next flop in its scan chain, which loads the node that may go metastable; the control slave
+- Weaknesses that no check judges. Every synchronizer's first stage also drives the SI pin of the
+  next flop in its scan chain, which loads the node that may go metastable. The control slave
   writes `read_select` on any core register read and relies on the interconnect holding `hready`
-  low while it stalls; the handshakes' behaviour under a reset in mid-transfer is left to the
+  low while it stalls. The handshakes' behaviour under a reset in mid-transfer is left to the
   bench's `core_reset`, `fabric_reset` and `mask_changes` tests.
 - The bench never raises `test_mode`, so the test clock and reset bypass are covered only by the
   scan shift simulation.
