@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 46000
+cells = 32000
 
 [limits]
 ir_drop_pct = 0.8
@@ -20,3 +20,8 @@ name = ["core_clk"]
 modes = ["func"]
 period_ns = 1.25
 uncertainty_ns = [0.010, 0.040]
+
+# outline at RTL freeze, 67.392 x 58.590 um for 62% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 3949.0

@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 30000
+cells = 38000
 
 [limits]
 ir_drop_pct = 1.6
@@ -88,3 +88,8 @@ min = 2.0
 [[goal]]
 figure = "bench_max_ready_latency_cycles"
 max = 8.0
+
+# outline at RTL freeze, 295.056 x 147.150 um with channels of at most 10 um
+[[goal]]
+figure = "die_area_um2"
+max = 43418.0

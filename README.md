@@ -41,7 +41,8 @@ top ECO round.
 | Ready micro-op, port to drain | at most 8 cycles | 7 (`ready_latency_cycles`) | bench, `latency` |
 | Tile utilization at placement | 62% | 62.1% with taps (flow report); 68.9% after the ECO (cell area 2627.1 of 3813.6 um2, sign-off) | tile 7, tile ECO |
 | Top channels | at most 10 um | west 9.936, spine 9.990, strips 9.990 um; gaps 5.184 um | top 6 |
-| Top outline | about 2:1 | 295.056 x 147.150 um, 2.01 | top 6 |
+| Tile outline (`die_area_um2` goal) | 67.392 x 58.590 um for 62% utilization, at most 3,949.0 um2 | 67.392 x 58.590 um, 3,948.5 um2 | tile 7 |
+| Top outline (`die_area_um2` goal) | 295.056 x 147.150 um, channels of at most 10 um, at most 43,418.0 um2 | 295.056 x 147.150 um (2.01:1), 43,417.5 um2 | top 6 |
 | SLVT share | at most 35% of cells | tile 7.2%, top 27.0% (flow report of each ECO) | tile ECO, top ECO 2 |
 | Routing | no overflow, no violation | tile 0 and 0 (ECO rerouted every net); top 0 overflow, 0 violations after ten iterations | tile ECO, top ECO 2 |
 | Idle power | at most 18% of full load | 14.7% (routed netlists), 12.3% (synthesized) | power 2, power 1 |
@@ -95,8 +96,8 @@ top ECO round.
   scan shift simulation.
 - Cell count: 144,532 placed (173,845 after routing and the ECOs) against the planned 199,000, with
   `ENTRIES` at 26, the largest accepted value. No logic is added to reach a size. The
-  specification's locked `cells` figures (46,000 for the tile, 30,000 for the top) are twice the
-  requirements' estimates.
+  specification's `cells` limits (32,000 for the tile, 38,000 for the top) are about twice each
+  level's own synthesized count.
 - The hand-off SDC files source the sign-off installation's `at_mean_arrival` procedure for their
   port budgets (see the integration notes).
 
