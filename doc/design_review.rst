@@ -2,7 +2,8 @@ Moosomin-DQ design review
 =========================
 
 The plan was reviewed independently before design work, from the requirements and the plan alone.
-A second review of the revised plan followed. Each row gives the
+A second review of the revised plan followed, and a third of the changes made after the first
+full layout. Each row gives the
 failing case, its severity, the fix or the reason for none, the bench run or flow run that covers
 it, and whether the case still holds for the design as fixed. Bench runs are named by their
 ``+test`` value.
@@ -181,3 +182,179 @@ design, and case 5 is measured and still holds.
        strip towards the target toggles. R, F and I are measured on the first synthesized netlist.
      - power of ``workload``, ``two_cluster`` and ``idle`` on the first synthesized netlist
      - yes: R is 52.4% of full load and two-cluster power 69.2%, so the target is open
+
+Third review
+------------
+
+The changes made after the first full layout were reviewed from the requirements and a
+description of the changed plan alone: a copy of each tile's warm flop beside steering, scan
+stitching at the synchronizers, the fabric clock's test input, and the candidates for
+two-cluster power. The reviewer worked concrete cases through each change. Rows 12 to 20 bear on
+the power candidates, which are judged by the power runs and the bench before any of them enters
+the design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 16 12
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+     - Holds as fixed
+   * - 1
+     - The tile's warm flops sit behind a clock gate that closes while the tile is disabled. The
+       tile's ``warm`` then never clears while the copy does, and on re-enable the two disagree
+       for H cycles.
+     - risk
+     - None needed. The tile's warm counter and flop are on the ungated core clock, as the copy is.
+     - bench assertion that the copy equals the tile's ``warm`` in every cycle after reset
+       (``random``, ``mask_changes``, ``core_reset``)
+     - no
+   * - 2
+     - Other tile outputs read in steering's cycle keep the skid paths failing once ``warm`` is off
+       them.
+     - risk
+     - Steering reads the credit counters, which are top registers. ``credit_return`` from the
+       tiles ends at those counters.
+     - top run 9, worst paths at placement and at global route grouped by startpoint
+     - open
+   * - 3
+     - A pipeline stage added to steering moves the ready latency to 8 and steers on credits one
+       cycle old, which the one-group skid buffer cannot absorb.
+     - risk
+     - Not adopted. A further stage would be a new cycle behaviour with its own specification,
+       model change and review.
+     - not needed while run 9 meets setup
+     - open
+   * - 4
+     - After scan shifting without a reset, the copy and the tile disagree for up to H cycles and
+       the assertion fires.
+     - needs a test
+     - The specification requires scan test to end with a core reset. The assertion is active
+       only after reset with ``test_mode`` low. The bench never raises ``test_mode``.
+     - bench assertion (gated by reset and ``test_mode``)
+     - no
+   * - 5
+     - Hold repair puts a buffer on the net from a synchronizer's first stage to its second and
+       adds load and delay there.
+     - risk
+     - Not fixed in the flow. The routed netlist of each run is to be read for cells between the
+       two stages.
+     - not yet checked on a routed netlist
+     - open
+   * - 6
+     - Pattern bits shifted through the reset synchronizer reset the core flops mid-shift.
+     - risk
+     - None needed. With ``test_mode`` high the core reset is taken from ``rst_n`` directly, and
+       ``rst_n`` is held inactive while shifting.
+     - ``make scan-shift-moosomin_dq``
+     - no
+   * - 7
+     - Stitching is redone at every build, and a shift simulation passes whatever the chain order.
+     - needs a test
+     - The stitching script stops when a first stage has no second stage, and the second stage
+       follows its first in the same chain by construction.
+     - scan stitching log of top run 9; sign-off ``crossings``
+     - open until run 9
+   * - 8
+     - The chosen tap balances the fabric clock at one corner only, or the rebuilt delay chain has
+       another length.
+     - risk
+     - The clock script chooses the tap from measured arrivals after each tree build, at SS.
+       Hold at FF in shift mode is judged by sign-off.
+     - top run 9, clock tree log and sign-off shift mode at SS and FF
+     - open until run 9
+   * - 9
+     - A hand edit of the tree is lost at the next build, and a removed buffer also drove other
+       sinks.
+     - risk
+     - The retap is part of the clock script, which stops if a removed buffer drives anything
+       but the chain or the tree builder's dummy loads.
+     - top run 9, clock tree log
+     - no
+   * - 10
+     - Hold repair on the AHB inputs in shift mode lengthens their functional paths.
+     - risk
+     - The AHB inputs have about 1 ns of functional slack, against the fabric clock's 2.5 ns.
+       Shift mode times them against the test clock from the registers' mean arrival with a
+       minimum delay of 0.
+     - top run 9, setup of the AHB inputs at SS
+     - open until run 9
+   * - 11
+     - In capture with ``test_mode`` high, the core-fabric crossings become paths of one clock that
+       neither sign-off mode times.
+     - risk
+     - Not fixed. Sign-off has the modes ``func`` and ``shift``, and capture timing with
+       ``test_mode`` high is left to test generation, which is not part of this block.
+     - none
+     - yes
+   * - 12
+     - Both workloads run four micro-ops a cycle, so a saving of x points in both reaches 40% only
+       at x of 50 points or more.
+     - risk
+     - The energy per accepted micro-op by unit is measured first, and each attempt is judged on
+       both the full-load and the two-cluster figure.
+     - power breakdown and attempt table in runs/
+     - open
+   * - 13
+     - Holding the crossbar's port lines saves more at full load, where ports are written one
+       cycle in four, than with two clusters, so the ratio rises.
+     - defect against the two-cluster target
+     - Measured before and after on both workloads.
+     - power attempt table in runs/
+     - open
+   * - 14
+     - A held port line is read without ``wr_valid`` and writes an old micro-op again.
+     - risk
+     - Every tile write, count and credit is qualified by ``wr_valid``.
+     - bench, reference model on every drain port
+     - open
+   * - 15
+     - A held result tag bus wakes a consumer of a reused tag before its producer issues.
+     - risk (defect if a compare lacks the valid term)
+     - Every wakeup compare is qualified by the bus valid.
+     - bench ``chains``, ``random``
+     - open
+   * - 16
+     - Compares for waiting sources only miss a broadcast in the write cycle.
+     - risk
+     - An isolation attempt must keep the compare active from the look-up to the cycle after the
+       write.
+     - bench ``chains``
+     - open
+   * - 17
+     - Gated scoreboard look-ups leave a waiting lane with a stale ready bit.
+     - risk
+     - Look-ups of valid lanes run every cycle.
+     - bench ``full_holds``
+     - open
+   * - 18
+     - A gate on a disabled tile's allocation flops drops a write that was steered before the
+       mask fell, and stops draining and credit return.
+     - defect as written
+     - Such a gate must open while the tile is enabled, holds an entry, is written or returns a
+       credit, and keep the warm flops out of it.
+     - bench ``mask_changes``
+     - open
+   * - 19
+     - Isolation cells sit in the tile's one-cycle wakeup and select loop.
+     - risk
+     - Each tile attempt is placed and its slack at SS read before it is kept.
+     - tile placement for each attempt
+     - open
+   * - 20
+     - "No change in cycle behaviour" is not shown by equivalence checking.
+     - needs a test
+     - The bench compares every port with the reference model in every cycle on all its tests,
+       and the reset simulation checks the control outputs after reset.
+     - bench, ``make reset-sim``
+     - open
+   * - 21
+     - An all-zero mask is not specified.
+     - needs a test
+     - It is specified: no tile is offered, the skid buffer fills and ``rename_ready`` falls, and
+       steering resumes once a mask with a set bit has arrived and the tile is warm.
+     - bench ``mask_changes`` (all-zero mask)
+     - no

@@ -269,7 +269,7 @@ outer edge faces the cluster. In ``shift`` the tile's ports are timed against ``
      - core
      - inner
      - 1.0 ns
-     - the tile may be offered to steering, flop
+     - the tile's history has been refreshed for H cycles, flop; steering reads a copy at the top
    * - ``wr_valid``
      - in
      - 2

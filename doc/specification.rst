@@ -191,7 +191,7 @@ State
    * - M[k]
      - core copy of the enable mask
    * - warm[k]
-     - warm output of tile k
+     - warm flop of tile k, as repeated at the top
    * - mask_valid
      - the core copy holds a transferred value
 
@@ -378,6 +378,13 @@ bits are on the tile clock.
 ``warm`` is a flop. It is low during reset and in the cycle after any cycle with ``enable`` low,
 and high in the cycle after ``enable`` has been high for H consecutive cycles. A re-enabled tile is
 therefore offered only after its history has been refreshed for H cycles.
+
+Steering does not read the tile's ``warm`` output, which arrives too late in the cycle from the
+far tiles. The top keeps a copy of each tile's warm counter and flop beside steering, on the
+ungated core clock, reset by the same tile reset and enabled by the same mask bit, so the copy
+equals the tile's flop in every cycle. The testbench asserts this equality in every cycle after
+reset while ``test_mode`` is low. Scan shifting leaves both in arbitrary states, and scan test
+ends with a core reset.
 
 Enable mask and resets
 ----------------------

@@ -2,7 +2,8 @@ module moosomin_dq
   import dq_pkg::*;
 #(
   localparam int CREDIT_BITS = $clog2(ENTRIES + 1),
-  localparam int TILE_BITS = $clog2(TILES)
+  localparam int TILE_BITS = $clog2(TILES),
+  localparam int WARM_BITS = $clog2(HISTORY)
 ) (
   input  logic clk,
   input  logic rst_n,
@@ -101,6 +102,8 @@ module moosomin_dq
   logic [TILES-1:0] has_two_credits;
 
   logic [TILES-1:0] warm;
+  logic [TILES-1:0] tile_warm;
+  logic [TILES-1:0][WARM_BITS-1:0] warm_count;
   logic [TILES-1:0][1:0] wr_valid;
   logic [TILES-1:0][2*WAKEUP_BITS-1:0] wr_wakeup;
   logic [TILES-1:0][3:0] wr_ready;
@@ -167,6 +170,23 @@ module moosomin_dq
     .next_lookup(next_lookup),
     .skid_occupied_next(skid_occupied_next)
   );
+
+  // warm copies
+  // Each tile's warm flop is repeated here, on the same reset and enable, because the tile's own
+  // output arrives too late for steering's cycle. The bench checks that both agree in every cycle.
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < TILES; k++) begin
+      if (!tile_rst_n || !mask[k]) begin
+        warm_count[k] <= '0;
+        warm[k] <= 1'b0;
+      end else begin
+        if (warm_count[k] != WARM_BITS'(HISTORY - 1)) begin
+          warm_count[k] <= warm_count[k] + 1'b1;
+        end
+        warm[k] <= warm_count[k] == WARM_BITS'(HISTORY - 1);
+      end
+    end
+  end
 
   // steering
   dq_steering u_steering (
@@ -304,7 +324,7 @@ module moosomin_dq
       .scan_in(2'b00),
       .scan_out(),
       .enable(mask[k]),
-      .warm(warm[k]),
+      .warm(tile_warm[k]),
       .wr_valid(wr_valid[k]),
       .wr_wakeup(wr_wakeup[k]),
       .wr_ready(wr_ready[k]),
