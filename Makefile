@@ -75,6 +75,51 @@ handoff: dq_tile-views moosomin_dq-views
 	done
 	ls -l $(handoff_dir)/*
 
+# sign-off of both levels
+# Both levels from RTL to GDS with their ECOs and views, the whole sign-off run of each, and the
+# project's own scripts on the signed databases. Every step after the build runs, its log goes
+# to build/signoff, and the target fails at the end if any step failed or could not run.
+signoff_dir := $(BUILD_DIR)/signoff
+signoff_summary := $(signoff_dir)/summary.txt
+SIGNOFF_FLAGS ?=
+tile_placed := $(BUILD_DIR)/dq_tile/results/asap7/dq_tile/base/3_place.odb
+
+# $(call signoff_step,NAME,COMMAND)
+signoff_step = if { $(2); } > $(signoff_dir)/$(1).log 2>&1; then echo "PASS $(1)" >> $(signoff_summary); \
+	else echo "FAIL $(1)" >> $(signoff_summary); fi
+
+.PHONY: signoff signoff-build signoff-checks
+
+signoff: signoff-build
+	$(MAKE) --no-print-directory signoff-checks
+
+signoff-build:
+	$(MAKE) --no-print-directory dq_tile-place dq_tile-cts dq_tile-grt dq_tile-final dq_tile-views
+	$(MAKE) --no-print-directory moosomin_dq-place moosomin_dq-cts moosomin_dq-grt moosomin_dq-final moosomin_dq-views
+
+signoff-checks:
+	mkdir -p $(signoff_dir)
+	rm -f $(signoff_summary)
+	$(call signoff_step,signoff_dq_tile,signoff run signoff/dq_tile.toml -j 8 --out $(signoff_dir)/dq_tile $(SIGNOFF_FLAGS) \
+	  | tee $(signoff_dir)/dq_tile.txt; tail -1 $(signoff_dir)/dq_tile.txt | grep -q "^SIGNOFF PASS")
+	$(call signoff_step,signoff_moosomin_dq,signoff run signoff/moosomin_dq.toml -j 12 --out $(signoff_dir)/moosomin_dq $(SIGNOFF_FLAGS) \
+	  | tee $(signoff_dir)/moosomin_dq.txt; tail -1 $(signoff_dir)/moosomin_dq.txt | grep -q "^SIGNOFF PASS")
+	$(call signoff_step,flat_timing,$(MAKE) --no-print-directory flat-timing)
+	$(call signoff_step,scan_shift_dq_tile,$(MAKE) --no-print-directory scan-shift-dq_tile)
+	$(call signoff_step,scan_shift_moosomin_dq,$(MAKE) --no-print-directory scan-shift-moosomin_dq)
+	$(call signoff_step,reset_sim,$(MAKE) --no-print-directory reset-sim)
+	$(call signoff_step,power,$(MAKE) --no-print-directory power-final POWER_TARGETS=--targets)
+	$(call signoff_step,floorplan_dq_tile_placed,DQ_LEVEL=dq_tile DQ_ODB=$(tile_placed) DQ_CONFIG=flow/dq_tile/config.mk \
+	  openroad -no_splash -exit scripts/check_floorplan.tcl)
+	$(call signoff_step,floorplan_dq_tile,DQ_LEVEL=dq_tile DQ_ODB=$(dq_tile_signed)/6_final.odb DQ_ROUTED=1 \
+	  DQ_CONFIG=flow/dq_tile/config.mk openroad -no_splash -exit scripts/check_floorplan.tcl)
+	$(call signoff_step,floorplan_moosomin_dq,DQ_LEVEL=moosomin_dq DQ_ODB=$(moosomin_dq_signed)/6_final.odb DQ_ROUTED=1 \
+	  DQ_CONFIG=flow/moosomin_dq/config.mk openroad -no_splash -exit scripts/check_floorplan.tcl)
+	$(call signoff_step,ir_map_dq_tile,$(MAKE) --no-print-directory ir-map IR_RUN=$(signoff_dir)/dq_tile IR_PNG=$(signoff_dir)/dq_tile_ir)
+	$(call signoff_step,ir_map_moosomin_dq,$(MAKE) --no-print-directory ir-map IR_RUN=$(signoff_dir)/moosomin_dq IR_PNG=$(signoff_dir)/moosomin_dq_ir)
+	cat $(signoff_summary)
+	! grep -q "^FAIL" $(signoff_summary)
+
 # IR map
 # The drop at every cell supply pin from a sign-off run's analysis, as a picture and a figure.
 IR_RUN ?= $(BUILD_DIR)/signoff/moosomin_dq

@@ -118,6 +118,24 @@ if {$plain_flops} {
 }
 lappend lines "scan flops $scan_flops, plain flops $plain_flops"
 
+# threshold voltage mix
+# Fill, decap and tap cells are not counted.
+set counts [dict create cells 0 SL 0]
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[regexp {^(FILLER|DECAP|TAPCELL)} $master] || $master eq "dq_tile"} continue
+  dict incr counts cells
+  if {[string match *_ASAP7_75t_SL $master]} {
+    dict incr counts SL
+  }
+}
+set slvt_limit [expr {[info exists ::env(DQ_SLVT_LIMIT)] ? $::env(DQ_SLVT_LIMIT) : 35.0}]
+set slvt [expr {100.0 * [dict get $counts SL] / max(1, [dict get $counts cells])}]
+lappend lines [format "SLVT %.1f%% of %d cells" $slvt [dict get $counts cells]]
+if {$slvt > $slvt_limit} {
+  fail [format "vt: SLVT %.1f%% of cells, limit %.1f%%" $slvt $slvt_limit]
+}
+
 # utilization
 set cell_area 0.0
 foreach inst [$block getInsts] {
@@ -135,7 +153,12 @@ if {$level eq "dq_tile"} {
   set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
   set utilization [expr {100.0 * $cell_area / $core_area}]
   lappend lines [format "utilization %.1f%% (cells %.0f um2 in %.0f um2)" $utilization $cell_area $core_area]
-  if {$utilization < 59.0 || $utilization > 65.0} {
+  # The target holds at placement. Routed databases carry the tree and the repairs, so their
+  # utilization is reported but not judged.
+  set routed [expr {[info exists ::env(DQ_ROUTED)] && $::env(DQ_ROUTED)}]
+  if {$routed} {
+    lappend lines "utilization not judged on a routed database"
+  } elseif {$utilization < 59.0 || $utilization > 65.0} {
     fail [format "utilization: %.1f%%, wanted 62%% within 3 points" $utilization]
   }
 } else {

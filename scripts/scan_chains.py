@@ -104,7 +104,10 @@ def drivers(module, modules):
     return driven
 
 
-def trace(module, modules, net, cache):
+FIRST_STAGE = re.compile(r"^(.*_sync\.stage\[0\])\[0\](.*)$")
+
+
+def trace(module, modules, net, cache, sequence):
     """Walks from net back to an input port, returns (port bit, flops, inversions)."""
     driven = cache.setdefault(module.name, drivers(module, modules))
     flops = inversions = 0
@@ -115,6 +118,7 @@ def trace(module, modules, net, cache):
             raise RuntimeError(f"{module.name}: net {net} has no driver")
         cell, name, pin, flat = driven[net]
         if cell.startswith("SDFH") and pin == "QN":
+            sequence.append(name)
             net = flat.get("SI")
             flops += 1
             inversions += 1
@@ -124,7 +128,9 @@ def trace(module, modules, net, cache):
             net = flat.get("A")
             inversions += 1
         elif cell in modules:
-            port, inner_flops, inner_inversions = trace(modules[cell], modules, pin, cache)
+            inner = []
+            port, inner_flops, inner_inversions = trace(modules[cell], modules, pin, cache, inner)
+            sequence += [f"{name}.{flop}" for flop in inner]
             net = flat.get(port)
             flops += inner_flops
             inversions += inner_inversions
@@ -139,6 +145,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--top", required=True)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--synchronizers", type=int, default=0)
     parser.add_argument("netlists", nargs="+")
     args = parser.parse_args()
 
@@ -152,13 +159,29 @@ def main():
     high, low = top.ranges["scan_out"]
     lengths = []
     inverted = []
+    pairs = 0
     for chain in range(abs(high - low) + 1):
-        start, flops, inversions = trace(top, modules, f"scan_out[{chain}]", cache)
+        sequence = []
+        start, flops, inversions = trace(top, modules, f"scan_out[{chain}]", cache, sequence)
         if start != f"scan_in[{chain}]":
             raise RuntimeError(f"scan_out[{chain}] traces back to {start}")
+
+        # a synchronizer's first stage must feed its own second stage and no other scan input
+        for index, flop in enumerate(sequence):
+            match = FIRST_STAGE.match(flop)
+            if not match:
+                continue
+            second = f"{match.group(1)}[1]{match.group(2)}"
+            following = sequence[index - 1] if index else f"scan_out[{chain}]"
+            if following != second:
+                raise RuntimeError(f"chain {chain}: synchronizer first stage {flop} feeds {following}, not {second}")
+            pairs += 1
         lengths.append(str(flops))
         inverted.append(str(inversions % 2))
         print(f"{args.top} chain {chain}: {flops} flops, {inversions} inversions")
+
+    if pairs < args.synchronizers:
+        raise RuntimeError(f"{pairs} synchronizer pairs found in the chains, expected {args.synchronizers}")
 
     # design under test, every other input held low
     connections = {"clk": "clk", "test_mode": "1'b1", "scan_en": "1'b1", "scan_in": "scan_in", "scan_out": "scan_out"}

@@ -2,6 +2,7 @@ POWER_DIR ?= $(BUILD_DIR)/power
 power_dir := $(POWER_DIR)
 power_runs := workload two_cluster idle
 POWER_THREADS ?= 3
+POWER_TARGETS ?=
 POWER_TILE_NETLIST ?= $(BUILD_DIR)/dq_tile/results/asap7/dq_tile/base/1_2_yosys.v
 POWER_TOP_NETLIST ?= $(BUILD_DIR)/moosomin_dq/results/asap7/moosomin_dq/base/1_2_yosys.v
 POWER_TILE_SPEF ?=
@@ -18,7 +19,7 @@ power_window_idle := +power_trigger=ready +power_skip=200 +power_cycles=2000
 .PHONY: power-synth power-final power-clean $(addprefix power-run-,$(power_runs))
 
 power-synth: $(addprefix power-run-,$(power_runs))
-	$(PYTHON_EXE) flow/power/summary.py $(power_dir) $(power_dir)/summary.txt --package $(power_dir)/src/rtl/dq_pkg.sv
+	$(PYTHON_EXE) flow/power/summary.py $(power_dir) $(power_dir)/summary.txt --package $(power_dir)/src/rtl/dq_pkg.sv $(POWER_TARGETS)
 
 # the same three runs on both levels' routed netlists
 power-final:

@@ -34,6 +34,7 @@ def main():
     parser.add_argument("build", type=pathlib.Path)
     parser.add_argument("output", type=pathlib.Path)
     parser.add_argument("--package", type=pathlib.Path, default=pathlib.Path("rtl/dq_pkg.sv"))
+    parser.add_argument("--targets", action="store_true", help="fail when a power target is missed")
     args = parser.parse_args()
 
     failures = []
@@ -92,6 +93,13 @@ def main():
             f"R / P_full {rate / full:.3f}, limit 0.20 - 8 I / P_full = {budget:.3f}, "
             f"{'met' if rate / full <= budget else 'missed'}",
         ]
+    elif not failures:
+        failures.append("not every workload has a figure")
+    if args.targets and len(figures) == len(MASKS):
+        if idle > 0.18 * full:
+            failures.append(f"idle power {idle / full:.3f} of full load, limit 0.18")
+        if two > 0.40 * full:
+            failures.append(f"two-cluster power {two / full:.3f} of full load, limit 0.40")
     report += [f"FAIL {failure}" for failure in failures]
     text = "\n".join(report) + "\n"
     args.output.write_text(text)

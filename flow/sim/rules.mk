@@ -28,10 +28,10 @@ $(sim_dir)/cells/stamp: scripts/scan_cells.v
 	done
 	touch $@
 
-# scan shift through every chain, $(call scan_shift,TOP,NETLISTS)
+# scan shift through every chain, $(call scan_shift,TOP,NETLISTS,SYNCHRONIZER PAIRS)
 define scan_shift
 mkdir -p $(sim_dir)/$(1)
-$(PYTHON_EXE) scripts/scan_chains.py --top $(1) --out $(sim_dir)/$(1)/chains.vh $(2)
+$(PYTHON_EXE) scripts/scan_chains.py --top $(1) --synchronizers $(or $(3),0) --out $(sim_dir)/$(1)/chains.vh $(2)
 iverilog -g2012 -s scan_shift -I $(sim_dir)/$(1) -o $(sim_dir)/$(1)/sim.vvp \
   $(kit_logic) scripts/scan_cells.v $(sim_dir)/cells/*.v $(2) scripts/scan_shift.sv \
   > $(sim_dir)/$(1)/build.log 2>&1 || (tail -20 $(sim_dir)/$(1)/build.log; exit 1)
@@ -43,4 +43,4 @@ scan-shift-dq_tile: $(sim_dir)/cells/stamp
 	$(call scan_shift,dq_tile,$(SCAN_TILE_NETLIST))
 
 scan-shift-moosomin_dq: $(sim_dir)/cells/stamp
-	$(call scan_shift,moosomin_dq,$(SCAN_TILE_NETLIST) $(SCAN_TOP_NETLIST))
+	$(call scan_shift,moosomin_dq,$(SCAN_TILE_NETLIST) $(SCAN_TOP_NETLIST),6)

@@ -109,7 +109,7 @@ Verilator, Icarus Verilog and KLayout, as installed on the chip-design machine i
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the test command: `make ci` |
+| `bash .ci/run` | the test command: `make -j 2 --output-sync=target ci` |
 | `make ci` | bench, coverage, mutants, the tile through global placement with its checks, `signoff run --early` on both levels, the floorplan check |
 | `make dq_tile-views` | the tile from RTL to GDS, its ECO, and its timing views and abstract from the ECO's database |
 | `make moosomin_dq-place`, `moosomin_dq-cts`, `moosomin_dq-grt`, `moosomin_dq-final` | the top through placement, clock tree, global route and GDS |
