@@ -31,3 +31,19 @@ branches that coverage does not reach are the test-mode arms of the fabric clock
 reset bypass (the bench never raises ``test_mode``) and the arm of the allocation in which port 1
 writes while port 0 does not, which the top never drives because its write ports fill from port 0.
 They need no exclusion at the 90% bar.
+
+Changes after the freeze
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - Change
+     - Reason
+   * - d889b24
+     - The top keeps a copy of each tile's warm counter and flop beside steering, and steering
+       reads the copy. The tile and its ports are unchanged.
+     - Top ECO 2 at sign-off: setup -122.4 ps at SS at 784 skid registers whose enables wait for
+       the tiles' ``warm``, which arrives 513.6 ps after the tile's clock pin. Third design
+       review, cases 1 to 4.
