@@ -277,9 +277,9 @@ the design.
    * - 10
      - Hold repair on the AHB inputs in shift mode lengthens their functional paths.
      - risk
-     - The AHB inputs have about 1 ns of functional slack, against the fabric clock's 2.5 ns.
-       Shift mode times them against the test clock from the registers' mean arrival with a
-       minimum delay of 0.
+     - The flow adds no hold buffers for shift mode on the AHB inputs. With the test tap moved,
+       the fabric registers are clocked near the core registers' mean arrival, from which shift
+       mode times those inputs, and the AHB inputs keep about 1 ns of functional slack.
      - top run 9, setup of the AHB inputs at SS
      - open until run 9
    * - 11

@@ -49,6 +49,27 @@ foreach inst [$block getInsts] {
     lappend flops [list $inst {*}[dq_center $inst]]
   }
 }
+
+# synchronizer pairs
+# Each first stage is followed in its chain by its own second stage, so that the node that may go
+# metastable drives no other flop's scan input. The second stages leave the sort and ride along.
+set second_stage [dict create]
+foreach entry $flops {
+  set name [[lindex $entry 0] getName]
+  if {[regexp {^(.*_sync\.stage\\?\[0\\?\]\\?\[)0(\\?\].*)$} $name -> prefix suffix]} {
+    set second [$block findInst [string cat $prefix 1 $suffix]]
+    if {$second eq "NULL"} {
+      error "no second stage for synchronizer flop $name"
+    }
+    dict set second_stage $name $second
+  }
+}
+if {[dict size $second_stage] < 6} {
+  error "found [dict size $second_stage] synchronizer pairs, expected at least 6"
+}
+set seconds [dict values $second_stage]
+set flops [lmap entry $flops {expr {[lindex $entry 0] in $seconds ? [continue] : $entry}}]
+
 set flops [lsort -integer -index 1 $flops]
 set per_chain [expr {int(ceil([llength $flops] / 8.0))}]
 set bands 4
@@ -71,8 +92,15 @@ foreach cluster {0 4 1 5 2 6 3 7} group {0 1 2 3 4 5 6 7} {
   set net [odb::dbNet_create $block scan_in_buffered_$cluster]
   [$buffer findITerm Y] connect $net
 
+  set chain {}
   foreach entry $order {
     set inst [lindex $entry 0]
+    lappend chain $inst
+    if {[dict exists $second_stage [$inst getName]]} {
+      lappend chain [dict get $second_stage [$inst getName]]
+    }
+  }
+  foreach inst $chain {
     [$inst findITerm SI] connect $net
     set q [$inst findITerm QN]
     set net [$q getNet]
@@ -103,7 +131,7 @@ foreach cluster {0 4 1 5 2 6 3 7} group {0 1 2 3 4 5 6 7} {
   } else {
     rewire [$driver_inst findITerm A] $net
   }
-  utl::info FLW 903 "Scan chain $cluster: [llength $order] flops, then tile [$tile getName]."
+  utl::info FLW 903 "Scan chain $cluster: [llength $chain] flops, then tile [$tile getName]."
 }
 
 global_connect

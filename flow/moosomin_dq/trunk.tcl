@@ -162,6 +162,100 @@ while {[tile_arrival $tile_pins] > $target + 10} {
 puts [format "trunk: %d delay buffers, %d root delays on %d roots, tile clock pins at %.1f ps, registers' mean %.1f ps" \
   $delays $root_delays [llength $root_groups] [tile_arrival $tile_pins] [register_mean]]
 
+# fabric clock in test mode
+# The tree builder takes the fabric clock mux's core clock input as one more sink and balanced it
+# behind a chain of delay buffers, so that in test mode the fabric registers were clocked about
+# 490 ps after the core registers (shift hold -366 ps at the AHB inputs in top ECO 2). The input
+# moves to the point on its path from the clock port where the fabric registers' mean arrival in
+# test mode comes nearest the core registers' mean, and the buffers left without a load go.
+proc buffer_tree_nets {net} {
+  set nets [list $net]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} continue
+    set out [[$inst findITerm Y] getNet]
+    if {$out ne "NULL"} {
+      lappend nets {*}[buffer_tree_nets $out]
+    }
+  }
+  return $nets
+}
+set test_clock_pins {}
+foreach net [buffer_tree_nets [[$block findBTerm clk] getNet]] {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [regexp {^(AND|OR|AO|OA|NAND|NOR|MUX)} [[[$iterm getInst] getMaster] getName]]} {
+      lappend test_clock_pins $iterm
+    }
+  }
+}
+if {[llength $test_clock_pins] != 1} {
+  error "found [llength $test_clock_pins] logic pins on the core clock's buffer tree, expected the fabric clock mux alone"
+}
+set test_clock_pin [lindex $test_clock_pins 0]
+proc sta_pin {iterm} {
+  return [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+}
+
+# taps from the mux back to the clock port, each with the pin through which the clock reaches the mux
+set taps [list [list [$test_clock_pin getNet] [sta_pin $test_clock_pin]]]
+while 1 {
+  set driver [[lindex $taps end 0] getFirstOutput]
+  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} break
+  set input [[$driver getInst] findITerm A]
+  lappend taps [list [$input getNet] [sta_pin $input]]
+}
+
+set core_mean [register_mean]
+set_case_analysis 1 [get_ports test_mode]
+proc fabric_mean {} {
+  set arrivals {}
+  foreach pin [all_registers -clock core_clk -clock_pins] {
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    if {[string match u_control.* [$inst getName]]} {
+      lappend arrivals [get_property $pin arrival_max_rise]
+    }
+  }
+  return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+}
+set offset [expr {[fabric_mean] - [get_property [lindex $taps 0 1] arrival_max_rise]}]
+set best 0
+set best_error inf
+for {set index 0} {$index < [llength $taps]} {incr index} {
+  set error [expr {abs([get_property [lindex $taps $index 1] arrival_max_rise] + $offset - $core_mean)}]
+  if {$error < $best_error} {
+    set best $index
+    set best_error $error
+  }
+}
+puts [format "fabric clock in test mode: registers' mean %.1f ps against the core's %.1f ps, %d taps, moved back %d" \
+  [fabric_mean] $core_mean [llength $taps] $best]
+if {$best > 0} {
+  set old_net [$test_clock_pin getNet]
+  $test_clock_pin disconnect
+  $test_clock_pin connect [lindex $taps $best 0]
+  set net $old_net
+  while {$net ne [lindex $taps $best 0]} {
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    foreach iterm $loads {
+      set inst [$iterm getInst]
+      if {![string match INV* [[$inst getMaster] getName]] || [[$inst findITerm Y] getNet] ne "NULL"} {
+        error "[$net getName] still drives [$inst getName] after the fabric clock mux moved"
+      }
+      odb::dbInst_destroy $inst
+    }
+    set driver [[$net getFirstOutput] getInst]
+    set next [[$driver findITerm A] getNet]
+    set ::trunk [lsearch -all -inline -not -exact $::trunk $driver]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    set net $next
+  }
+  estimate_parasitics -placement
+}
+puts [format "fabric clock in test mode: registers' mean %.1f ps" [fabric_mean]]
+set_case_analysis 0 [get_ports test_mode]
+
 # port registers
 # Port budgets count from the registers' mean clock arrival, and the registers on port paths must
 # be clocked near it. The tree leaves some of them well early, so those get a delay buffer ahead
@@ -260,6 +354,23 @@ estimate_parasitics -placement
 repair_timing_helper -setup -max_iterations 500
 repair_timing_helper -setup -setup_margin 15 -max_iterations 500
 repair_timing_helper -hold
+
+# shift mode
+# With test_mode high every domain runs on the core clock, so the scan hops between domains get
+# their hold repair here. An ICG whose SE is held at 1 passes no rising edge in OpenSTA, so the
+# gates' SE pins are held at 0 for this pass. The AHB inputs keep their functional constraints,
+# since an input delay from a reference pin can be neither replaced nor unset here, and their
+# hold in shift mode rests on the fabric clock's test tap above.
+set_case_analysis 1 [get_ports test_mode]
+set gate_enables [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ ICG*"] \
+  -filter "lib_pin_name == SE"]
+set_case_analysis 0 $gate_enables
+report_worst_slack -min
+repair_timing_helper -hold
+report_worst_slack -min
+unset_case_analysis $gate_enables
+set_case_analysis 0 [get_ports test_mode]
+
 detailed_placement
 estimate_parasitics -placement
 global_connect
