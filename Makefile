@@ -56,25 +56,6 @@ flat-timing-slow flat-timing-fast: flat-timing-%:
 	  sta -no_splash -exit scripts/flat_timing.tcl > $(flat_dir)/$*.log 2>&1 || { tail -5 $(flat_dir)/$*.log; exit 1; }
 	cat $(flat_dir)/$*.txt
 
-# hand-off
-# Each level's layout, abstract, timing views, scan-inserted netlist, parasitics and mode constraints.
-handoff_dir := $(BUILD_DIR)/handoff
-
-.PHONY: handoff
-
-handoff: dq_tile-views moosomin_dq-views
-	for level in dq_tile moosomin_dq; do \
-	  results=$(BUILD_DIR)/$$level/results/asap7/$$level/eco; \
-	  rm -rf $(handoff_dir)/$$level; mkdir -p $(handoff_dir)/$$level; \
-	  cp $$results/6_final.gds $(handoff_dir)/$$level/$$level.gds || exit 1; \
-	  cp $$results/6_final.v $(handoff_dir)/$$level/$$level.v || exit 1; \
-	  cp $$results/6_final.spef $(handoff_dir)/$$level/$$level.spef || exit 1; \
-	  cp $$results/$$level.lef $$results/$${level}_slow.lib $$results/$${level}_fast.lib \
-	    $$results/$${level}_typical.lib $(handoff_dir)/$$level/ || exit 1; \
-	  cp constraints/$${level}_func.sdc constraints/$${level}_shift.sdc $(handoff_dir)/$$level/ || exit 1; \
-	done
-	ls -l $(handoff_dir)/*
-
 # sign-off of both levels
 # Both levels from RTL to GDS with their ECOs and views, the whole sign-off run of each, and the
 # project's own scripts on the signed databases. Every step after the build runs, its log goes
@@ -117,6 +98,7 @@ signoff-checks:
 	  DQ_CONFIG=flow/moosomin_dq/config.mk openroad -no_splash -exit scripts/check_floorplan.tcl)
 	$(call signoff_step,ir_map_dq_tile,$(MAKE) --no-print-directory ir-map IR_RUN=$(signoff_dir)/dq_tile IR_PNG=$(signoff_dir)/dq_tile_ir)
 	$(call signoff_step,ir_map_moosomin_dq,$(MAKE) --no-print-directory ir-map IR_RUN=$(signoff_dir)/moosomin_dq IR_PNG=$(signoff_dir)/moosomin_dq_ir)
+	$(call signoff_step,handoff,$(MAKE) --no-print-directory handoff)
 	cat $(signoff_summary)
 	! grep -q "^FAIL" $(signoff_summary)
 

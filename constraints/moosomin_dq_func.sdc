@@ -15,7 +15,11 @@ set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 
 # drivers and loads
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# Timing views are written without a driving cell (DQ_VIEWS), because write_timing_model adds
+# its delay to every arc.
+if {![info exists ::env(DQ_VIEWS)]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 5 [all_outputs]
 
 # on-chip variation

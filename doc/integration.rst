@@ -3,9 +3,138 @@ Moosomin-DQ integration notes
 
 ``moosomin_dq`` is placed once in each core, between rename and the eight execution clusters. It
 is a hard block of 295.056 by 147.150 um that contains eight placed ``dq_tile`` instances and no
-macros. Rename connects on the west edge, clusters 0 to 3 on the north edge and clusters 4 to 7 on
-the south edge. The port list, budgets and cycle behaviour are in the Moosomin-DQ interface
-document.
+other macros. Rename and the control fabric connect on the west edge, clusters 0 to 3 on the north
+edge and clusters 4 to 7 on the south edge. The port list, the budgets and the cycle behaviour are
+in the Moosomin-DQ interface document.
+
+The block is not signed off. The tile passes sign-off, and the top misses setup, hold, slew and
+clock limits by the amounts listed under Open items below. The hand-off views are built from the
+routed databases that those sign-off runs read (tile ECO and top ECO 2 in the table of runs).
+
+Pins
+----
+
+Every signal pin sits on the die edge. The abstract places the pins as follows, in coordinates
+from the block's south-west corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 8 46 36
+
+   * - Edge
+     - Layer
+     - Ports
+     - Place
+   * - west
+     - M4
+     - ``scan_out``, ``scan_in``, ``scan_en``, ``rst_n``, ``test_mode``
+     - y = 1.1 to 10.0 um
+   * - west
+     - M4
+     - ``rename_uop``, ``rename_valid``, ``clk``, ``rename_ready``
+     - y = 10.1 to 85.9 um, ``clk`` at 74.0 um, level with the spine
+   * - west
+     - M4
+     - ``rename_scoreboard``
+     - y = 102.6 to 127.1 um
+   * - west
+     - M4
+     - ``hclk``, ``hresetn`` and the AHB-Lite ports
+     - y = 127.2 to 146.3 um
+   * - north
+     - M5
+     - ``c0_*`` to ``c3_*``, 164 pins each
+     - over the width of tile k, from x = 11.6 um (cluster 0) to 294.0 um (cluster 3)
+   * - south
+     - M5
+     - ``c4_*`` to ``c7_*``, 164 pins each
+     - over the width of tile k, from x = 11.5 um (cluster 4) to 293.9 um (cluster 7)
+   * - east
+     -
+     - none
+     -
+
+The block has 1,977 signal pins, 665 on the west edge and 656 on each of the north and south
+edges. A cluster's pins lie within the 67.392 um of its tile, so the cluster's pipes should be
+placed directly beyond that edge to keep the drain and result budgets.
+
+The tile, which the chip sees only inside the block, has its signal pins on M5 and its supply pins
+on the M6 straps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Tile edge
+     - Ports
+   * - inner (bottom, facing the spine)
+     - ``clk``, ``rst_n``, ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``, ``enable``,
+       ``warm``, ``wr_valid``, ``wr_wakeup``, ``wr_ready``, ``credit_return``
+   * - outer (top, facing the cluster)
+     - ``wr_payload``, ``result_valid``, ``result_tag``, ``drain_valid``, ``drain_uop``
+
+Supply and bumps
+----------------
+
+The block has one supply, VDD with VSS, and no power domains. Its supply pins are the M8 and M9
+mesh (1.6 um straps in VDD and VSS pairs at 6.25 um pitch), with the rails and M6 straps below it.
+The block uses M1 to M9 and leaves no routing tracks for the chip over its area.
+
+The mesh is fed from the chip's bump array at 50 um pitch, VDD and VSS in a checkerboard, with the
+grid centred on the block. Eighteen bumps fall on the outline, nine of each rail, at these pad
+centres (rows listed north to south).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 14 14 14 14 14
+
+   * - y (um)
+     - x = 22.528
+     - 72.528
+     - 122.528
+     - 172.528
+     - 222.528
+     - 272.528
+   * - 123.575
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+   * - 73.575
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+   * - 23.575
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+
+A 16 um pad covers three straps of each rail. The static IR drop was analysed from these bumps
+down, fed at three points along each of the three straps of the bump's rail under its pad. The
+budget is 3% per rail at 1.25 times full-load power, 0.8% of it in the tile and 1.6% at the top.
+The drop in the package and the bumps is the chip's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Level
+     - Worst static drop
+     - Run
+   * - ``dq_tile``
+     - 1.27 mV on VDD, 1.15 mV on VSS (0.18% and 0.16% of 0.7 V)
+     - tile ECO
+   * - ``moosomin_dq``
+     - 4.17 mV on VDD, 5.50 mV on VSS (0.60% and 0.79% of 0.7 V)
+     - top ECO 2
 
 Clocks
 ------
@@ -21,6 +150,39 @@ mask has been carried from the fabric domain.
 
 In test mode the fabric domain moves onto ``clk`` through a clock multiplexer inside the block, so
 scan shift needs only ``clk`` at 100 MHz. The block has no generated or divided clocks.
+
+The core clock runs from the ``clk`` pin along a trunk in the spine to each tile's ``clk`` pin and
+to the top's own trees, which are delayed to match the tiles' insertion. The insertion below
+counts from the block's pins and adds to the chip's own. The figures are at the slow corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 40 24
+
+   * - From, to
+     - Insertion
+     - Run
+   * - ``clk`` pin to a tile's ``clk`` pin
+     - 226.7 ps (tile 0, worst setup path)
+     - top ECO 2
+   * - tile ``clk`` pin to the tile's flops
+     - 293.7 to 335.0 ps, mean 308.1 ps
+     - tile ECO
+   * - ``clk`` pin to the tiles' flops
+     - 507.3 to 548.5 ps, mean 521.6 ps (tile 0)
+     - flat 2
+   * - ``clk`` pin to the top's registers
+     - 232.1 to 657.6 ps, mean 574.2 ps
+     - flat 2
+   * - ``clk`` pin to the port registers, mean
+     - 549.3 ps, the latest 616.9 ps
+     - top ECO 2 sign-off
+
+Both Liberty models count their arcs from the level's own ``clk`` pin, so every arc contains
+that level's insertion, and the chip's clock tree is balanced to the block's ``clk`` pin. In shift
+mode the fabric registers are clocked from ``clk`` after the core
+clock's delay buffers, about 490 ps after the block gate's registers. The insertion of ``hclk`` was
+not recorded.
 
 Resets
 ------
@@ -63,43 +225,8 @@ set (0x03 for clusters 0 and 1). An all-zero mask stops dispatch and lowers ``re
 is written only while the front end is stopped. Counter reads take wait states, and accesses to
 the counters get an ERROR response while ``STATUS[0]`` shows the core in reset.
 
-Pin sides
----------
-
-.. list-table::
-   :header-rows: 1
-   :widths: 14 56 30
-
-   * - Edge
-     - Ports
-     - Layer
-   * - west
-     - ``clk``, ``rst_n``, ``hclk``, ``hresetn``, ``rename_*``, AHB-Lite, ``scan_en``,
-       ``test_mode``, ``scan_in``, ``scan_out``
-     - M4
-   * - north
-     - ``c0_*`` to ``c3_*``, west to east, each in front of its tile
-     - M5
-   * - south
-     - ``c4_*`` to ``c7_*``, west to east, each in front of its tile
-     - M5
-   * - east
-     - none
-     -
-
-Each cluster's 164 pins lie within the 67.392 um width of its tile, so the cluster's pipes should be
-placed directly beyond that edge to keep the drain and result budgets.
-
-Power hook-up
--------------
-
-The block has one supply, VDD with VSS, and no power domains. Its M8 and M9 mesh is fed from the
-chip's bump array at 50 um pitch, VDD and VSS in a checkerboard. The block uses M1 to M9 and
-leaves no routing tracks for the chip over its area.
-
-The block's static IR drop is analysed from the bumps down, with the budget shared between the
-tile and the top as the specification derives it. The drop in the package and bumps is the
-chip's.
+The slave writes its read select on any core register read and relies on the interconnect
+holding ``hready`` low while the slave stalls, as a compliant AHB-Lite interconnect does.
 
 Scan
 ----
@@ -107,41 +234,156 @@ Scan
 The block has eight scan chains, ``scan_in[k]`` to ``scan_out[k]``, each through a segment of the
 top and both chains of tile k. ``test_mode`` is held at 1 through shift and capture, and
 ``scan_en`` selects shift. The chains are stitched after placement, so the hand-off netlist carries
-them and the RTL does not.
+them and the RTL does not. Each chain holds 2,896 to 2,899 flops, and every chain except chain 7
+inverts once between its ports.
 
 Hand-off views
 --------------
 
+``make handoff`` builds the views of both levels from their ECO databases and runs no flow stage.
+It stops with a message if a database is missing. Each level's views go to a folder of its own in
+``build/handoff``.
+
 .. list-table::
    :header-rows: 1
-   :widths: 14 43 43
+   :widths: 18 42 40
 
-   * - View
+   * - File
      - ``moosomin_dq``
      - ``dq_tile``
-   * - GDS
+   * - ``LEVEL.gds``
      - layout with the eight tiles merged, for chip assembly
      - tile layout
-   * - LEF
+   * - ``LEVEL.lef``
      - abstract with pins and obstructions, for the chip floorplan and routing
      - abstract used by the top
-   * - Liberty
+   * - ``LEVEL_CORNER.lib``
      - timing model at the slow, fast and typical corners, for chip timing
      - model used by the top
-   * - netlist
+   * - ``LEVEL.v``
      - scan-inserted Verilog with ``dq_tile`` as a submodule
      - scan-inserted Verilog
-   * - SPEF
+   * - ``LEVEL.spef``
      - extracted parasitics of the top
      - extracted parasitics of the tile
-   * - SDC
-     - ``func`` and ``shift`` constraints
-     - ``func`` and ``shift`` constraints
+   * - ``LEVEL_MODE_CORNER.sdc``
+     - ``func`` and ``shift`` constraints at each corner
+     - ``func`` and ``shift`` constraints at each corner
 
-``make handoff`` builds these views from a checkout and collects them in ``build/handoff``, one
-folder a level. The Liberty views cover the slow, fast and typical corners, each written in a
-session of its own from constraints without a driving cell. The SDC files take their port budgets
-from the registers' mean clock arrival through the ``at_mean_arrival`` procedure of the sign-off
-installation, which they source, so a chip flow must provide that procedure or replace the budgets
-by the numbers in the interface document. Until both levels are signed off, the views come from
-the best routed database and the README says that the block is not signed off.
+Each Liberty model is written in an OpenROAD session of its own, one corner at a time, from
+constraints without a driving cell, because the model writer adds the driving cell's delay to
+every arc. The top's views are written with the tile's hand-off views in place.
+
+Every view is then read back, and ``make handoff`` fails on any error or warning there. KLayout
+reads the GDS and compares its outline with the abstract's. OpenROAD reads the abstract and
+compares its pins with the netlist's ports. sta reads each corner's cell libraries (and, for the
+top, the tile's Liberty model), the netlist and its SPEF, and then each SDC file, which must leave
+no object unresolved and pass ``check_setup`` before ``report_checks`` runs. Each level's Liberty
+model is also timed in sta inside a wrapper with the block's ports, under the ``func`` SDC of its
+corner. ``make handoff-check`` repeats the read-back alone.
+
+Reading the hand-off SDC
+------------------------
+
+The SDC files are plain SDC. They source no script and call no procedure, so any timing tool can
+read them. Times are in ps and capacitances in fF. Each file holds one mode at one corner, with the
+clocks and their uncertainty, propagated clocks, the mode's case analysis, the 5% early and late
+derates, driving cells and loads, the port delays and the exceptions.
+
+In the project's constraints the port budgets count from the mean clock arrival at the block's
+registers. The hand-off files resolve that arrival to numbers on the routed layout, as sign-off
+does. The register nearest the mean is taken as the reference, and its clock arrival at the file's
+corner is folded into the delays. Every port delay therefore counts from the clock edge at the
+block's clock pin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Delay
+     - Value in the file
+   * - input, ``-max``
+     - budget plus the reference register's late clock arrival
+   * - input, ``-min``
+     - 0 plus the reference register's early clock arrival
+   * - output, ``-max``
+     - budget less the late clock arrival
+   * - output, ``-min``
+     - 0 less the early clock arrival, a negative number
+
+The comment lines at the head of each file name the reference register of each clock and give its
+early and late arrival. The budgets are those of the interface document. Because the arrivals
+differ by corner, the SDC of a corner must be used with the Liberty files of the same corner.
+
+The files time the netlist with its SPEF, with propagated clocks. They also serve a parent that
+instantiates the Liberty model, whose arcs contain the block's own insertion. The ``func`` files
+constrain every endpoint. In the ``shift`` files ``test_mode`` holds the clock gates' SE pin high,
+and OpenSTA passes no clock edge through such a gate, so in OpenSTA the registers behind the gates
+are unclocked in shift mode. Sign-off times them.
+
+Power
+-----
+
+Power was estimated from gate-level activity of the bench's ``workload`` (full load),
+``two_cluster`` (mask 0x03, full rate) and ``idle`` runs at the typical corner. The specification
+limits idle power to 18% and two-cluster power to 40% of full-load power.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 22 18 16
+
+   * - Netlists
+     - Full load
+     - Two clusters
+     - Idle
+     - Run
+   * - both levels synthesized, ideal clocks, no wires
+     - 18.184 mW
+     - 12.586 mW (69.2%)
+     - 2.243 mW (12.3%)
+     - power 1
+   * - tile ECO and first top ECO round, routed, with SPEF
+     - 35.939 mW
+     - 25.154 mW (70.0%)
+     - 5.295 mW (14.7%)
+     - power 2
+
+Idle power meets its limit and two-cluster power misses it. Power 2 read the first top ECO round,
+not the second round that is handed off, whose added hold and repair buffers were not measured by
+the power script. Glitch power is not counted in either run. The tile's sign-off run gives 2.38 mW
+for one tile on the sign-off workload (tile ECO). The figures are from the README's Targets and
+results, the record Power on the synthesized netlists (sections Results and Routed netlists
+(power 2)) and the table of Moosomin-DQ runs.
+
+Open items
+----------
+
+The following are not signed off at the top (top ECO 2, whole sign-off run). The README's Open
+section gives their causes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Check
+     - Result
+   * - setup, func, SS
+     - -122.4 ps at 784 endpoints, the skid registers behind the tiles' ``warm`` output
+   * - hold, func
+     - -25.0 ps at SS (4 endpoints), -15.2 ps at FF (1 endpoint)
+   * - hold, shift, SS
+     - -366.1 ps at 53 endpoints, AHB inputs into the fabric registers
+   * - slew
+     - over 0.32 ns at 57 pins at SS, 0.400 ns at worst
+   * - port skew
+     - 67.5 ps against 62.5 ps at one register (``u_steering.s1_ready[0]``)
+   * - clock slew
+     - 60.065 ps against 60 ps at one synchronizer flop (TT)
+   * - two-cluster power
+     - 70.0% of full load against 40% (power 2)
+
+Timed flat with the tile's netlist (flat 2), setup misses by 159.6 ps, 37 ps more than through
+the tile's Liberty model, and hold by 25.2 ps at FF. The tile keeps 4.2 ps of hold at its worst,
+which leaves little margin when the block is timed flat. The bench never raises ``test_mode``, so
+the test clock and reset bypass are covered only by the scan shift simulation. Every
+synchronizer's first stage also drives the scan input of the next flop in its chain.

@@ -14,8 +14,12 @@ set corner [lindex $::env(CORNERS) 0]
 if {[llength $::env(CORNERS)] != 1} {
   error "write the views in one session a corner"
 }
-write_timing_model -scene $corner $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_$corner.lib
-set lef $::env(RESULTS_DIR)/$::env(DESIGN_NAME).lef
+set views $::env(RESULTS_DIR)
+if {[info exists ::env(DQ_VIEWS_DIR)]} {
+  set views $::env(DQ_VIEWS_DIR)
+}
+write_timing_model -scene $corner $views/$::env(DESIGN_NAME)_$corner.lib
+set lef $views/$::env(DESIGN_NAME).lef
 write_abstract_lef -bloat_occupied_layers $lef
 
 # free supply layers

@@ -98,8 +98,6 @@ top ECO round.
   `ENTRIES` at 26, the largest accepted value. No logic is added to reach a size. The
   specification's `cells` limits (32,000 for the tile, 38,000 for the top) are about twice each
   level's own synthesized count.
-- The hand-off SDC files source the sign-off installation's `at_mean_arrival` procedure for their
-  port budgets (see the integration notes).
 
 ## Using it
 
@@ -117,7 +115,7 @@ Verilator, Icarus Verilog and KLayout, as installed on the chip-design machine i
 | `make moosomin_dq-eco-again` | a second ECO round on the first (kept as the variant `eco1`), with the top's clock edits in flow/moosomin_dq/eco_clock.tcl |
 | `make moosomin_dq-routed-picture`, `make dq_tile-routed-picture` | the flow's routing view of a level's ECO, made small for runs/ |
 | `make ir-map IR_RUN=... IR_PNG=...` | the drop at every cell supply pin from a sign-off run's analysis, as a picture and a figure |
-| `make handoff` | GDS, abstract, Liberty at three corners, netlist, SPEF and SDC of both levels in build/handoff |
+| `make handoff` | GDS, abstract, Liberty at three corners, netlist, SPEF and the SDC of each mode and corner of both levels in build/handoff, from the ECO databases without running a flow stage, then read back in KLayout, OpenROAD and sta (`make handoff-check` reads back alone) |
 | `make flat-timing` | both levels' routed netlists and parasitics timed flat in sta, with clock insertion and skew at the registers |
 | `make reset-sim` | four-state Icarus simulation: no control output unknown after reset |
 | `make scan-shift-dq_tile`, `make scan-shift-moosomin_dq` | every scan chain of a netlist flushed in simulation |
