@@ -209,8 +209,8 @@ the design.
        for H cycles.
      - risk
      - None needed. The tile's warm counter and flop are on the ungated core clock, as the copy is.
-     - bench assertion that the copy equals the tile's ``warm`` in every cycle after reset
-       (``random``, ``mask_changes``, ``core_reset``)
+     - assertion in the top's RTL that the copy equals the tile's ``warm`` in every cycle with
+       ``test_mode`` low, live in every bench run (seen to fail on a copy reset by the core reset)
      - no
    * - 2
      - Other tile outputs read in steering's cycle keep the skid paths failing once ``warm`` is off
@@ -233,8 +233,9 @@ the design.
        the assertion fires.
      - needs a test
      - The specification requires scan test to end with a core reset. The assertion is active
-       only after reset with ``test_mode`` low. The bench never raises ``test_mode``.
-     - bench assertion (gated by reset and ``test_mode``)
+       only with ``test_mode`` low, and case equality passes the unknown state before reset. The
+       bench never raises ``test_mode``.
+     - assertion in the top's RTL
      - no
    * - 5
      - Hold repair puts a buffer on the net from a synchronizer's first stage to its second and

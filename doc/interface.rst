@@ -475,6 +475,11 @@ in one core cycle between the address phase and the last data cycle. The 32 bits
 one cycle. The bound of 10 fabric cycles holds with both clocks at their nominal rates and includes
 the return of an earlier handshake.
 
+The slave records which core register is read in the address phase and holds that choice until
+the data returns. This relies on the AHB-Lite rule that a slave which stalls holds ``hready`` low
+(the interconnect returns its ``hreadyout`` as ``hready``), so no address phase of a new transfer
+reaches the slave while it stalls.
+
 Mask transfer
 -------------
 

@@ -382,8 +382,8 @@ therefore offered only after its history has been refreshed for H cycles.
 Steering does not read the tile's ``warm`` output, which arrives too late in the cycle from the
 far tiles. The top keeps a copy of each tile's warm counter and flop beside steering, on the
 ungated core clock, reset by the same tile reset and enabled by the same mask bit, so the copy
-equals the tile's flop in every cycle. The testbench asserts this equality in every cycle after
-reset while ``test_mode`` is low. Scan shifting leaves both in arbitrary states, and scan test
+equals the tile's flop in every cycle. An assertion in the top's RTL checks this equality in
+every cycle while ``test_mode`` is low, so every bench run and mutant run of the top checks it. Scan shifting leaves both in arbitrary states, and scan test
 ends with a core reset.
 
 Enable mask and resets
@@ -765,6 +765,15 @@ and the control registers. The tile is tested where it stands, through the top. 
 
 Runs are selected with ``+test=NAME``. Only ``workload``, ``drain_burst`` and ``latency`` print
 their figure, as ``FIGURE NAME VALUE``.
+
+The tile also has a testbench of its own, ``dq_tile_tb``, which drives its ports directly. Its one
+run, ``reset_history``, covers a case that the top cannot reach, because steering sends micro-ops
+only to warm tiles. A tile is reset while a producer's tag is in its history, once after ``enable``
+has fallen and once with ``enable`` falling at the reset. Two micro-ops are then written to the
+cold tile, one waiting on that tag and one on tag 0, which the local buses carry during reset. Each
+must drain exactly 4 cycles after its tag is presented at a result port. In every cycle the run
+also checks ``warm`` against its rule, ``drain_valid`` against ``credit_return`` of the cycle
+before, and that a drain port holds its micro-op while its valid bit is low.
 
 Sign-off is the ``signoff`` command, configured in ``signoff/`` for ``dq_tile`` and ``moosomin_dq``
 against the locked limits in ``signoff/dq_tile.limits.toml`` and

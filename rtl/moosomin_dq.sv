@@ -173,7 +173,7 @@ module moosomin_dq
 
   // warm copies
   // Each tile's warm flop is repeated here, on the same reset and enable, because the tile's own
-  // output arrives too late for steering's cycle. The bench checks that both agree in every cycle.
+  // output arrives too late for steering's cycle. The assertion below checks that both agree.
   always_ff @(posedge clk) begin
     for (int k = 0; k < TILES; k++) begin
       if (!tile_rst_n || !mask[k]) begin
@@ -186,6 +186,12 @@ module moosomin_dq
         warm[k] <= warm_count[k] == WARM_BITS'(HISTORY - 1);
       end
     end
+  end
+
+  // warm copy check
+  // Case equality lets the unknown state before the first reset pass.
+  always @(posedge clk) begin
+    if (!test_mode) assert (warm === tile_warm);
   end
 
   // steering

@@ -274,5 +274,79 @@ so little of the 4 to 6 ps that flat timing can take from a block is left. The I
 run's analysis (``make ir-map``) reads a worst drop of 1.27 mV on VDD and 1.15 mV on VSS (0.18% and
 0.16% of 0.7 V), in runs/dq_tile_ir_VDD.png and runs/dq_tile_ir_VSS.png.
 
+Tile bench
+----------
+
+With the top's bench the tile draw's control score stood at its bar. Two of its survivors change
+state that a tile reset must clear: a history valid bit that resets to one, and a history enable
+that no longer opens in reset, so that a tile disabled before the reset keeps its history. The
+stale bits are shifted out in the H cycles between ``enable`` rising and ``warm``, and steering
+sends micro-ops only to warm tiles, so no run of the top's bench can see them. The tile's own bench
+(tb/dq_tile_tb.sv, an extra bench in signoff/dq_tile.toml) writes a cold tile after such a reset
+and requires its micro-ops to wait for their tags. ``signoff run --only
+lock,design,bench,coverage,mutants`` on each level gives the table below, and on the tile::
+
+   PASS  mutants      2 of 2 items passed, 519 s
+           note: all: 96.7% by the design's own bench alone, which is what binds at a release
+           note: control: 70.0% by the design's own bench alone, which is what binds at a release
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Before
+     - After
+     - Bar
+   * - tile, all
+     - 29 of 30
+     - 30 of 30
+     - 26
+   * - tile, control
+     - 14 of 20
+     - 15 of 20
+     - 14
+   * - top, all
+     - 29 of 30
+     - 29 of 30
+     - 26
+   * - top, control
+     - 16 of 20
+     - 16 of 20
+     - 14
+
+A release counts the design's own bench alone, which leaves the tile at 29 of 30 and 14 of 20.
+
+The survivors change no port of the top under its interface rules:
+
+- History gate held open (tile 91, top 18, 93 and 96) and tile gate held open (tile 108, top
+  105). The extra edges shift empty buses into an empty history, or clock tile registers that hold
+  no valid entry, write or credit, so their values stay. The prover did not settle them in its
+  minute.
+- Allocation pointer (tile 93, 96 and 106). Another free entry of the same half is chosen. The age
+  matrix orders entries by write and the read-out follows the one-hot grant, so nothing at a port
+  depends on the index.
+- History valid bits never reset (top 106). The history is clocked through the reset and shifts in
+  empty buses, so a tile reset of more than 4 cycles clears it, and ``rst_n`` must stay low for 8.
+
+Each check of the tile's bench was seen to fail once, against a copy of the RTL with one fault:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - First message
+   * - history valid bits reset to 0x0020 (tile mutant 6)
+     - port 1 drained 000000200003daa66b while it held nothing that could drain
+   * - no ``~rst_n`` term in the history enable (tile mutant 104)
+     - port 0 drained 004d004000023c6ef2 while it held nothing that could drain
+   * - ``warm`` one cycle early
+     - warm is 1 after 3 enabled cycles
+   * - drain registers clocked in every tile cycle
+     - drain port 0 changed while its valid bit is low
+   * - ``credit_return`` reset to ones
+     - credit_return or drain_valid is high in the cycle after a reset cycle
+   * - result tags on the buses without their capture flops
+     - port 0 drained 004d004000023c6ef2 in cycle 57, expected in 58 to 58
+
 Not run or not checked
 ----------------------

@@ -76,6 +76,12 @@ name = ["*"]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 3.0
 
+# the tile's own bench, for the tag history across a reset of a cold tile
+[[extra_bench]]
+top = "dq_tile_tb"
+files = ["tb/dq_tile_tb.sv"]
+plusargs = ["+test=reset_history"]
+
 [[coverage.exclude]]
 module = "dq_clock_mux"
 text = ["select ? clk1 : clk0"]

@@ -48,7 +48,7 @@ top ECO round.
 | Idle power | at most 18% of full load | 14.7% (routed netlists), 12.3% (synthesized) | power 2, power 1 |
 | Two clusters at full rate | at most 40% of full load | **70.0%, missed** (routed netlists); 69.2% (synthesized) | power 2, power 1 |
 | Static IR drop at 1.25x full load | at most 3% per rail (0.8% tile, 1.6% top) | tile 0.18% (1.27 mV); top 0.60% VDD, 0.79% VSS (`make ir-map`), maps in runs/ | tile ECO, top ECO 2 |
-| Mutants | 26 of 30, and 14 of 20 in control logic | top draw 29 of 30 and 16 of 20; tile draw 29 of 30 and 14 of 20 | top 8, tile ECO |
+| Mutants | 26 of 30, and 14 of 20 in control logic | top draw 29 of 30 and 16 of 20; tile draw 30 of 30 and 15 of 20 with the tile's own bench, 29 and 14 without it (a release counts only the latter) | top 8, tile ECO, tile bench |
 | Coverage | 90% of lines and branches | top 100% of lines, 98.0% of branches; tile instance 98.5% and 91.5% with the test clock arm excluded | top 8, tile 7 |
 | Clocks | skew and port skew from sign-off | tile port registers 28.7 ps; **top port skew 67.5 ps** against 62.5 (1 of 899 port registers; 125 ps at 94 after the first ECO round), clock slew 60.065 ps against 60 at one pin (TT) | tile ECO, top ECO 2 |
 | Cells | planned 23,000 a tile, 15,000 top, 199,000 placed | 15,402 a tile and 21,316 top at placement (taps included), 144,532 in all; after routing and the ECOs 18,374 a tile and 26,853 top, 173,845 in all | tile 7, top 6, tile ECO, top ECO 2 |
@@ -83,10 +83,12 @@ top ECO round.
   differences), so `make dq_tile-eco` need not give the signed-off database.
 - The ECO's session read setup 60 ps (first round) and 95 ps (second round, with edited nets
   estimated from their global routes) better than sign-off did after the route.
-- Mutant survivors: in the tile draw, the history's valid bits and reset, the history and tile
-  gates held open, and the allocation pointer, which only picks among equivalent free entries; in
-  the top draw, the tile history gate's enable terms and the history valid bits. The tile's control
-  score stands exactly at its bar.
+- Mutant survivors: in the tile draw, the history and tile gates held open and three changes to
+  the allocation pointer, which only picks among equivalent free entries; in the top draw, the tile
+  history gate's enable terms, the tile gate held open and the history valid bits. None changes a
+  port of the top under its interface rules (runs/dq_tile_route.rst gives the reasons). The tile's
+  own bench catches the history's valid bits and reset, so the tile's control score stands one
+  above its bar, but a release counts the top's bench alone and leaves it at the bar.
 - Weaknesses that no check judges. Every synchronizer's first stage also drives the SI pin of the
   next flop in its scan chain, which loads the node that may go metastable. The control slave
   writes `read_select` on any core register read and relies on the interconnect holding `hready`
