@@ -2,7 +2,7 @@ FLOW_HOME ?= /opt/orfs/flow
 BUILD_DIR := $(CURDIR)/build
 NUM_CORES := 4
 # the top's routing runs on more threads, fixed so that its runs repeat
-moosomin_dq_CORES := 8
+moosomin_dq_CORES := 12
 
 # Each level's timing ECO starts from the routed database of a variant (base unless named on the
 # command line) and writes the variant eco, which is signed off and handed on.

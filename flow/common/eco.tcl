@@ -7,9 +7,23 @@ source $::env(LAYER_PARASITICS_FILE)
 set ::clock_tree_built 1
 read_sdc $::env(DQ_SDC)
 set_propagated_clock [all_clocks]
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(DQ_ECO_SOURCE)/6_final.spef
+
+# Sign-off's own extraction of the routed layout (SS, FF and TT) stands in for the flow's, when a
+# sign-off run has made it, so that repair starts from the slack that sign-off reads.
+proc dq_read_parasitics {} {
+  foreach corner $::env(CORNERS) {
+    if {[info exists ::env(DQ_ECO_PARASITICS)] && $::env(DQ_ECO_PARASITICS) ne ""} {
+      set spef $::env(DQ_ECO_PARASITICS)/[dict get {slow SS fast FF typical TT} $corner].spef
+    } else {
+      set spef $::env(DQ_ECO_SOURCE)/6_final.spef
+    }
+    if {![file exists $spef]} {
+      error "no parasitics at $spef"
+    }
+    read_spef -corner $corner $spef
+  }
 }
+dq_read_parasitics
 report_worst_slack -max
 report_worst_slack -min
 
@@ -126,13 +140,12 @@ puts "eco: $swapped barred buffers swapped"
 
 # Nets that the edits created or changed had no parasitics, and OpenSTA timed them with no wire at
 # all: the first top round read setup -26 ps and hold +10 ps before its route, and sign-off -86
-# and -71 ps after it. Every net is estimated from its global route, and the extracted values are
-# read back over those of the nets that kept their pins and names. Repair then estimates each net
-# it changes from its new global route.
-estimate_parasitics -global_routing
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(DQ_ECO_SOURCE)/6_final.spef
-}
+# and -71 ps after it. Every net is estimated from its placement, and the extracted values are read
+# back over those of the nets that kept their pins and names. The guides of a database from the
+# flow's route do not reach every pin (RSZ-0074 in repair), so estimates from global routes are
+# not used.
+estimate_parasitics -placement
+dq_read_parasitics
 report_worst_slack -max
 report_worst_slack -min
 
@@ -224,9 +237,8 @@ proc dq_global_connect {} {
 dq_global_connect
 
 # Every net on a new, resized or moved cell loses its wires and is routed again, and so does every
-# net on a cell that sits within 2 um of one in its row. The router gives access points only to the
-# pins of nets that it routes, and stopped with DRT-1231 when it later ripped up an untouched
-# neighbour's wires.
+# net on a cell that sits within 2 um of one in its row, so that the neighbours' pins are reached
+# afresh beside the changed cells.
 set block [ord::get_db_block]
 set rows [dict create]
 foreach inst [$block getInsts] {
@@ -261,6 +273,52 @@ if {[info exists ::env(DQ_ECO_REROUTE)] && $::env(DQ_ECO_REROUTE) eq "all"} {
     }
   }
 }
+
+# wires cut inside a pin
+# The router cuts a wire where it crosses the edge of a routing window and ends the outer piece
+# there with no extension. Where the cut lies inside a pin of the net, a later route with a window
+# edge on the same gcell line takes the cut for the pin's connection, finds no access point of the
+# pin on its side and stops with DRT-1231. Both stops of the tile's ECO came from such a cut, at
+# x = 53.010 um in the SI pin of queue\[7\].slot.uop\[34\]$_DFF_P_. Those nets are routed again.
+set grid [$block getGCellGrid]
+set edges [dict create]
+foreach x [$grid getGridX] {
+  dict set edges x $x 1
+}
+foreach y [$grid getGridY] {
+  dict set edges y $y 1
+}
+set decoder [odb::dbWireDecoder]
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {$wire eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+  set cuts {}
+  $decoder begin $wire
+  while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$opcode in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION \
+          $odb::dbWireDecoder_SHORT]} {
+      set layer [$decoder getLayer]
+    } elseif {$opcode == $odb::dbWireDecoder_POINT_EXT} {
+      lassign [$decoder getPoint_ext] x y extension
+      if {$extension == 0 && ([dict exists $edges x $x] || [dict exists $edges y $y])} {
+        lappend cuts $layer $x $y
+      }
+    }
+  }
+  foreach {layer x y} $cuts {
+    foreach iterm [$net getITerms] {
+      foreach shape [$iterm getGeometries] {
+        lassign $shape shape_layer rect
+        if {$shape_layer ne $layer || $x < [$rect xMin] || $x > [$rect xMax]
+            || $y < [$rect yMin] || $y > [$rect yMax]} continue
+        dict set touched [$net getName] $net
+        puts "eco: [$net getName] cut at ([ord::dbu_to_microns $x] [ord::dbu_to_microns $y])\
+          inside [$iterm getName]"
+      }
+    }
+  }
+}
+
 set rerouted 0
 dict for {name net} $touched {
   if {[$net getWire] ne "NULL"} {

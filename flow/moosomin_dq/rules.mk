@@ -59,10 +59,16 @@ moosomin_dq-clean:
 	rm -rf $(BUILD_DIR)/moosomin_dq
 
 # timing ECO on the routed database, as a flow variant of its own
+# Repair reads sign-off's extraction of the routed database, with the tile views it was built on.
+moosomin_dq_tile ?= eco
+
 moosomin_dq-eco:
 	mkdir -p $(foreach kind,results logs reports objects,$(BUILD_DIR)/moosomin_dq/$(kind)/asap7/moosomin_dq/eco)
+	signoff run signoff/moosomin_dq.toml --only parasitics -D variant=$(moosomin_dq_routed) \
+	  -D tile=$(moosomin_dq_tile) -j 12 --out $(BUILD_DIR)/signoff/moosomin_dq-$(moosomin_dq_routed)
 	$(call orfs_script,moosomin_dq,flow/common/eco.tcl,6_eco,FLOW_VARIANT=eco \
 	  DQ_ECO_SOURCE=$(BUILD_DIR)/moosomin_dq/results/asap7/moosomin_dq/$(moosomin_dq_routed) \
+	  DQ_ECO_PARASITICS=$(BUILD_DIR)/signoff/moosomin_dq-$(moosomin_dq_routed)/parasitics \
 	  DQ_ECO_GATES=open DQ_ECO_EDITS=$(moosomin_dq_eco_edits) \
 	  SETUP_SLACK_MARGIN=25 HOLD_SLACK_MARGIN=20 TNS_END_PERCENT=100)
 	cp $(BUILD_DIR)/moosomin_dq/results/asap7/moosomin_dq/eco/6_1_fill.sdc $(BUILD_DIR)/moosomin_dq/results/asap7/moosomin_dq/eco/6_final.sdc

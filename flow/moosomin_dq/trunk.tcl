@@ -92,6 +92,11 @@ foreach inst [$block getInsts] {
     set block_gate $inst
   }
 }
+# The block gate drives the gated tree's root buffer, which can stand far from it. As ICGx1 it
+# gave 318 ps of slew on that wire at the global route of top run 9, and the gated registers
+# launched 113 ps after the others.
+$block_gate swapMaster [[ord::get_db] findMaster ICGx4_ASAP7_75t_L]
+
 proc leads_to {inst target} {
   if {$inst eq $target} {
     return 1
@@ -146,7 +151,13 @@ while {[tile_arrival $tile_pins] > $target + 10} {
   set delayed {}
   foreach loads $root_groups {
     set net [get_full_name [get_nets -of_objects [lindex $loads 0]]]
-    set location [[sta::sta_to_db_inst [get_cells -of_objects [lindex $loads 0]]] getLocation]
+    # the delay stands beside the net's driver, so that the long wire hangs on a strong buffer
+    set driver [[sta::sta_to_db_net [get_nets $net]] getFirstOutput]
+    if {$driver ne "NULL"} {
+      set location [[$driver getInst] getLocation]
+    } else {
+      set location [[sta::sta_to_db_inst [get_cells -of_objects [lindex $loads 0]]] getLocation]
+    }
     set buffer [insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -net $net -load_pins $loads \
       -location [lmap value $location {ord::dbu_to_microns $value}] \
       -buffer_name clk_root_delay -net_name clk_root_delay_net]
