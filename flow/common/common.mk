@@ -16,7 +16,9 @@ moosomin_dq_signed := $(BUILD_DIR)/moosomin_dq/results/asap7/moosomin_dq/eco
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
 # $(call orfs,BLOCK,TARGETS AND SETTINGS)
-orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# The flow's own makefile is not safe for parallel jobs, so it runs one job at a time whatever
+# the outer make was given.
+orfs = $(MAKE) --no-print-directory -j 1 -f $(FLOW_HOME)/Makefile \
 	FLOW_HOME=$(FLOW_HOME) \
 	DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
 	WORK_HOME=$(BUILD_DIR)/$(1) \
