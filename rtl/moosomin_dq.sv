@@ -189,9 +189,17 @@ module moosomin_dq
   end
 
   // warm copy check
-  // Case equality lets the unknown state before the first reset pass.
+  // The check starts after the first tile reset, because gate-level runs start the tile's flops
+  // from random values.
+  logic warm_check;
+  initial warm_check = 1'b0;
   always @(posedge clk) begin
-    if (!test_mode) assert (warm === tile_warm);
+    if (!tile_rst_n) begin
+      warm_check <= 1'b1;
+    end
+    if (warm_check && !test_mode) begin
+      assert (warm === tile_warm);
+    end
   end
 
   // steering
