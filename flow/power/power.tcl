@@ -51,6 +51,7 @@ foreach part $parts {
 }
 
 set scene [sta::cmd_scene]
+set instances [open $build/$run/instances.txt w]
 foreach inst [sta::network_leaf_instances] {
   set name [get_full_name $inst]
   set cell [get_property $inst ref_name]
@@ -62,6 +63,7 @@ foreach inst [sta::network_leaf_instances] {
     set class combinational
   }
   lassign [sta::instance_power $inst $scene] internal switching leakage
+  puts $instances "$name $cell $internal $switching $leakage"
   set part [part_of $name]
   set dynamic($part,$class) [expr {$dynamic($part,$class) + $internal + $switching}]
   set leak($part) [expr {$leak($part) + $leakage}]
@@ -87,6 +89,8 @@ foreach inst [sta::network_leaf_instances] {
     }
   }
 }
+
+close $instances
 
 set rows {}
 foreach key [array names group_power] {

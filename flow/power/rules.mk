@@ -19,6 +19,7 @@ power_window_idle := +power_trigger=ready +power_skip=200 +power_cycles=2000
 .PHONY: power-synth power-final power-clean $(addprefix power-run-,$(power_runs))
 
 power-synth: $(addprefix power-run-,$(power_runs))
+	$(PYTHON_EXE) flow/power/units.py $(power_dir) $(power_dir)/units.txt --lib $(FLOW_HOME)/platforms/asap7/lib/NLDM
 	$(PYTHON_EXE) flow/power/summary.py $(power_dir) $(power_dir)/summary.txt --package $(power_dir)/src/rtl/dq_pkg.sv $(POWER_TARGETS)
 
 # the same three runs on both levels' routed netlists
