@@ -274,6 +274,50 @@ so little of the 4 to 6 ps that flat timing can take from a block is left. The I
 run's analysis (``make ir-map``) reads a worst drop of 1.27 mV on VDD and 1.15 mV on VSS (0.18% and
 0.16% of 0.7 V), in runs/dq_tile_ir_VDD.png and runs/dq_tile_ir_VSS.png.
 
+Third ECO, from the committed scripts
+-------------------------------------
+
+The third ECO of the tile (tile ECO 3) ran ``make dq_tile-eco`` from the routed database of run 7
+with the committed ECO script of commit f3c0ec7, less the search for wires cut inside pins, which
+adds nothing while every net is rerouted. The first version of this session's script stopped
+twice before its route. Parasitics estimated from the global routes of the edited nets stopped on
+the split nets, which had none (EST-0005), and once those were routed, repair stopped because the
+guides that the flow's route left in the database do not reach every pin::
+
+   [ERROR RSZ-0074] Failed to build tree from global routes for pin '_20001_/Y' and net '_04032_' at grid (37905, 10545): found route to 1 pins, expected 2
+
+Edited nets are now estimated from their placement. Repair reads sign-off's own extraction of the
+routed database (``signoff run --only parasitics``), and holds 12 ps of hold margin, so that the
+4 to 6 ps that flat timing takes from a block stays above zero::
+
+   worst slack max 30.44      (sign-off's extraction, before the edits)
+   worst slack min 4.18
+   worst slack max -21.62     (after the scan enable splits)
+   worst slack max 5.36       (after repair)
+   worst slack min 12.00
+
+All 18,224 signal nets were rerouted from the kept global route and converged in seven iterations on
+8 threads (4,767, 750, 484, 14, 1, 1, 0), in 1 h 59 min on a loaded machine. The session was
+then stopped after its last line by an edit of the script on disk, since OpenROAD reads its
+script as it goes. 6_1_fill.odb and its SDC had been written, and the rule's last steps (final
+report, GDS, views) were run by hand.
+
+The first whole ``signoff run`` on it passed 26 checks and failed ``gatesim``: the new assertion
+that the top's warm copies equal the tiles' ``warm`` fired at 1 ns in the gate-level runs, which
+start the tile's flops from random values. The assertion now starts after the first tile reset.
+The whole run was then repeated on the same database and recorded in runs/signoff.csv, with both
+runs' rows::
+
+   SIGNOFF PASS dq_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+
+Sign-off's figures against the first ECO::
+
+   tile ECO    setup +31.0 ps, hold +4.2 ps, cell area 2,627.1 um2, 93,690 um of wire
+   tile ECO 3  setup +17.2 ps, hold +10.4 ps, cell area 2,698.0 um2, 94,782 um of wire
+
+The session's figures after repair were 11.9 ps below sign-off's for setup and 1.6 ps above for
+hold. The first ECO's session had read setup 60 ps better than sign-off.
+
 Tile bench
 ----------
 
