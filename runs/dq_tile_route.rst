@@ -305,8 +305,8 @@ report, GDS, views) were run by hand.
 The first whole ``signoff run`` on it passed 26 checks and failed ``gatesim``: the new assertion
 that the top's warm copies equal the tiles' ``warm`` fired at 1 ns in the gate-level runs, which
 start the tile's flops from random values. The assertion now starts after the first tile reset.
-The whole run was then repeated on the same database and recorded in runs/signoff.csv, with both
-runs' rows::
+The whole run was then repeated on the same database and recorded in runs/signoff.csv, whose
+tile figures are now this run's::
 
    SIGNOFF PASS dq_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
 
