@@ -250,3 +250,56 @@ over all layers. Area is the die. The records beside this table give the reports
      -
      -
      - power_synth.rst
+   * - power attempts 1 to 3
+     - synthesized netlists of the frozen RTL with entry-write multiplexers qualified (1), local tag
+       buses held (2), look-up decode gated (3); two-cluster ratio 69.4%, 72.5%, 69.2%
+     - gate-level activity, placement of the changed level
+     - tile +67.8, +85.7; top -363.6 (placement, ideal clocks)
+     -
+     -
+     -
+     -
+     -
+     - power_attempts.rst
+   * - tile ECO 3
+     - ``make dq_tile-eco`` from tile run 7 with the committed scripts: sign-off's extraction,
+       hold margin 12 ps, every net rerouted
+     - GDS, whole sign-off (recorded, SIGNOFF PASS)
+     - +17.2
+     - 0
+     - +10.4
+     - 0
+     - 0 (router and deck)
+     - 67.392 x 58.590
+     - dq_tile_route.rst
+   * - top 9
+     - steering on the warm copies, synchronizer pairs in the chains, fabric test clock retapped,
+       tile ECO views
+     - placement
+     - -57.7
+     - -1,800
+     - -42.7 (FF, ideal clocks)
+     - not read
+     - not run
+     - 295.056 x 147.150
+     - moosomin_dq_run9.rst
+   * - top 9
+     - same database
+     - clock tree
+     - -0.1
+     - -0.1
+     - +10.8 (SS); +8.2 (FF)
+     - not read
+     - not run
+     - 295.056 x 147.150
+     - moosomin_dq_run9.rst
+   * - top 9
+     - same database
+     - global route
+     - -129.6
+     - -73,371
+     - -34.0 (SS); -15.7 (FF)
+     - 0
+     - not run
+     - 295.056 x 147.150
+     - moosomin_dq_run9.rst
