@@ -68,3 +68,93 @@ buffer), which the placement estimates of the tree step did not show. The clock 
 the block gate an ICGx4 and puts each root delay beside the driver of its net. Those changes
 apply from the next tree build; run 9 went on to detailed routing with the clock tree it had,
 since a new tree and global route would not have finished routing within the session.
+
+The first attempt at the last stages rebuilt the top from synthesis, because the functional SDC
+and the RTL had changed on disk after the global route (a guard for the views and the warm-copy
+assertion). It was stopped in placement, and the routing, fill and final steps ran by the flow's
+``do-`` targets on the global route of run 9 as it stood.
+
+Detailed routing and GDS
+------------------------
+
+On 12 threads the detailed route converged in 2 h 2 min (20,515, 6,284, 5,481, 821, 326, 151,
+81, 34, 19, 19, 12, 4, 4, 0 violations). The GDS merges the signed-off tile ECO's layout. The
+routed top has 24,886 cells besides the tiles, 24.5% of them SLVT, and its channels are those of
+the floorplan.
+
+Sign-off
+--------
+
+The whole ``signoff run`` (``-D variant=base -D tile=eco_signed``, recorded, 24 minutes on 12
+threads)::
+
+   SIGNOFF FAIL moosomin_dq (not signed off): 25 passed; failed: levels; open: slack, clocks, electrical
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - top ECO 2
+     - top run 9
+   * - setup, func, SS
+     - -122.4 ps (784 endpoints)
+     - -125.3 ps (1,043 endpoints)
+   * - hold, func
+     - -25.0 ps SS, -15.2 ps FF
+     - met at SS, -16.2 ps TT, -26.4 ps FF (74 endpoints)
+   * - hold, shift
+     - -366.1 ps SS (53 endpoints, AHB inputs)
+     - -47.4 ps SS (96), -34.5 ps FF (133), scan hops between core and fabric registers
+   * - slew over 0.32 ns
+     - 57 pins
+     - 224 pins at SS (0.734 ns at worst)
+   * - port skew
+     - 67.5 ps at 1 register
+     - 85.5 ps at 19 of 900 registers
+   * - clock slew over 60 ps
+     - 60.065 ps at 1 pin (TT)
+     - 243.2 ps at 2 pins (TT), the hold counters
+   * - IR drop
+     - 0.60% VDD, 0.79% VSS
+     - 0.54% VDD, 0.67% VSS (``make ir-map``)
+
+drc, lvs, equivalence, the RTL proof, gatesim, crossings, mutants, grid and power pass. ``levels``
+fails because the tile's sign-off that it finds for ``eco_signed`` predates the top's RTL change;
+the tile ECO 3 sign-off passed after it, but run 9 was built on the older tile views.
+
+Run 9 had no ECO, so its slew, skew and hold figures are those of the flow alone, where top ECO 2
+had two rounds behind it. The shift-mode AHB inputs no longer miss: the fabric registers are
+clocked beside the core registers in test mode, and what is left in shift mode are scan hops
+between the two domains (47.4 ps at most), which the hold pass after the tree had repaired on
+placement estimates.
+
+Flat timing of run 9 with the signed-off tile (``scripts/flat_timing.tcl``, "flat 3")::
+
+   flat slow: setup WNS -125.3 ps, TNS -44176.9 ps, hold WNS -29.2 ps, TNS -240.5 ps
+   flat fast: setup WNS 246.4 ps, TNS 0.0 ps, hold WNS -53.2 ps, TNS -4246.3 ps
+   clock top     1933 registers, insertion 314.3 to 648.1 ps, mean 547.3 ps, spread 333.8 ps
+   clock tile0   2660 registers, insertion 506.4 to 547.6 ps, mean 520.7 ps, spread 41.2 ps
+
+The worst setup path is the one sign-off names, and its cause is the clock, not the logic. The
+S1 register launches on the gated block clock at 571.7 ps, and the crossbar's payload register
+captures on the register tree at 446.5 ps, so 125 ps of the cycle go to skew. Three hold buffers
+from the repair after the tree and at the global route (137, 43 and 51 ps) stand on the same
+path. The block gate drives its tree's first buffer over a long wire as an ICGx1, which the tree
+step timed on placement estimates. The clock script's changes (an ICGx4 block gate, root delays
+beside their driver) address it from the next tree build, and hold repair against that tree
+would then not need the buffers on these paths. The worst hold paths at FF run from
+``rename_uop`` into skid registers clocked 90 ps after the mean arrival.
+
+Scan shift of both netlists (``make scan-shift-moosomin_dq`` with run 9's top) flushes every
+chain, and the chain trace finds every synchronizer's first stage followed by its own second
+stage::
+
+   scan shift passed: 8 chains, flops 2903 2901 2901 2901 2901 2905 2901 2900, inverted 1 1 1 1 1 1 1 0, at least 128 bits compared on each
+
+Not run or not checked
+----------------------
+
+- No ECO ran on run 9, and the clock script's block gate and root delay changes have not run in
+  any tree build.
+- Power of the three workloads was not measured on run 9's routed netlist (power 2 stands).
+- The hand-off was not rebuilt from run 9, since its ECO variant is still top ECO 2.
