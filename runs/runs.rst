@@ -303,3 +303,23 @@ over all layers. Area is the die. The records beside this table give the reports
      - not run
      - 295.056 x 147.150
      - moosomin_dq_run9.rst
+   * - top 9, routed
+     - detailed route on 12 threads, GDS with the signed-off tile ECO, whole sign-off run
+     - GDS, sign-off (recorded)
+     - -125.3
+     - -44,150 (1,043 endpoints)
+     - -26.4 (func, FF); -47.4 (shift, SS)
+     - 0
+     - 0 (router); deck passes
+     - 295.056 x 147.150
+     - moosomin_dq_run9.rst
+   * - flat 3
+     - top run 9 with the signed-off tile ECO, flat in sta
+     - timing
+     - -125.3
+     - -44,176.9
+     - -29.2 (SS); -53.2 (FF)
+     -
+     -
+     -
+     - moosomin_dq_run9.rst
