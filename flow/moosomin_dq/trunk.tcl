@@ -96,6 +96,7 @@ foreach inst [$block getInsts] {
 # gave 318 ps of slew on that wire at the global route of top run 9, and the gated registers
 # launched 113 ps after the others.
 $block_gate swapMaster [[ord::get_db] findMaster ICGx4_ASAP7_75t_L]
+estimate_parasitics -placement
 
 proc leads_to {inst target} {
   if {$inst eq $target} {
