@@ -151,10 +151,23 @@ stage::
 
    scan shift passed: 8 chains, flops 2903 2901 2901 2901 2901 2905 2901 2900, inverted 1 1 1 1 1 1 1 0, at least 128 bits compared on each
 
+A trial tree build with the clock script's new block gate and root delay placement ran on run 9's
+placement (variant ``run10``, tile ECO 3's views). Its first attempt stopped with EST-0104 at the
+first root delay, since the gate's resize left the parasitics stale; the script now estimates
+them again. The second attempt::
+
+   trunk: 0 delay buffers, 5 root delays on 3 roots, tile clock pins at 223.3 ps, registers' mean 521.8 ps
+   fabric clock in test mode: registers' mean 1037.8 ps against the core's 521.8 ps, 33 taps, moved back 22
+   port registers: 898, 33 delay buffers, clock arrival 500.3 to 608.6 ps, registers' mean 525.3 ps
+
+Setup repair ended at -10.3 ps (one endpoint) against run 9's -0.1 ps, and hold repair inserted
+2,524 buffers in the functional pass and 204 in the shift pass, against 930 and 187. On placement
+estimates the change is therefore not better, and it must be judged at the global route, where
+run 9 lost its 125 ps, before a route is started on it.
+
 Not run or not checked
 ----------------------
 
-- No ECO ran on run 9, and the clock script's block gate and root delay changes have not run in
-  any tree build.
+- No ECO ran on run 9, and the trial tree build above stopped at the tree; it was not routed.
 - Power of the three workloads was not measured on run 9's routed netlist (power 2 stands).
 - The hand-off was not rebuilt from run 9, since its ECO variant is still top ECO 2.

@@ -60,8 +60,10 @@ RTL changes measured on the synthesized netlists.
   125 ps of the cycle go to skew, and hold buffers from the repairs after the tree and at the
   global route stand on some of them. The block gate (an ICGx1) drives the gated tree's first
   buffer over a long wire that the tree step timed from placement estimates. The clock script
-  now makes it an ICGx4 and puts the root delays beside their driver; that has not yet run in a
-  tree build. Top ECO 2, on the RTL before the change, had -122.4 ps.
+  now makes it an ICGx4 and puts the root delays beside their driver. A trial tree build with
+  that change (variant `run10`) ended at -10.3 ps with 2,524 hold buffers (run 9: -0.1 ps, 930),
+  so it is not better on placement estimates and is still to be judged at the global route. Top
+  ECO 2, on the RTL before the change, had -122.4 ps.
 - **Top hold.** In the functional mode 74 endpoints miss at FF by up to 26.4 ps (rename inputs
   into skid registers clocked 90 ps after the mean). In shift mode the AHB inputs now hold (the
   fabric clock's test input is taken where the fabric registers are clocked at 541 ps against the
