@@ -1,7 +1,9 @@
 FLOW_HOME ?= /opt/orfs/flow
 BUILD_DIR := $(CURDIR)/build
 NUM_CORES := 4
-# the top's routing runs on more threads, fixed so that its runs repeat
+# each level's stages run on a fixed thread count, so that its runs repeat; the tile's detailed
+# route took 2 h 34 min on 4 threads and the reroute of its ECO 1 h 40 min on 8
+dq_tile_CORES := 8
 moosomin_dq_CORES := 12
 
 # Each level's timing ECO starts from the routed database of a variant (base unless named on the
