@@ -60,7 +60,9 @@ dq_tile-routed-picture:
 # timing ECO on the routed database, as a flow variant of its own
 # Repair reads sign-off's extraction of the routed database. Its hold margin of 12 ps leaves the
 # 4 to 6 ps that flat timing takes from a block's hold on top of the 2 ps that sign-off read
-# below the flow's 6 ps margin in the first tile ECO.
+# below the flow's 6 ps margin in the first tile ECO. The route is incremental: the nets of
+# changed cells and their neighbours, and those whose wires were cut inside one of their pins
+# (the cause of the DRT-1231 stops), lose their wires, and the rest keep them.
 dq_tile-eco:
 	mkdir -p $(foreach kind,results logs reports objects,$(BUILD_DIR)/dq_tile/$(kind)/asap7/dq_tile/eco)
 	signoff run signoff/dq_tile.toml --only parasitics -D variant=$(dq_tile_routed) -j $(NUM_CORES) \
@@ -68,7 +70,7 @@ dq_tile-eco:
 	$(call orfs_script,dq_tile,flow/common/eco.tcl,6_eco,FLOW_VARIANT=eco \
 	  DQ_ECO_SOURCE=$(BUILD_DIR)/dq_tile/results/asap7/dq_tile/$(dq_tile_routed) \
 	  DQ_ECO_PARASITICS=$(BUILD_DIR)/signoff/dq_tile-$(dq_tile_routed)/parasitics \
-	  DQ_ECO_REROUTE=all NUM_CORES=8 HOLD_SLACK_MARGIN=12)
+	  NUM_CORES=8 HOLD_SLACK_MARGIN=12)
 	cp $(BUILD_DIR)/dq_tile/results/asap7/dq_tile/eco/6_1_fill.sdc $(BUILD_DIR)/dq_tile/results/asap7/dq_tile/eco/6_final.sdc
 	$(call orfs,dq_tile,FLOW_VARIANT=eco do-6_report do-gds)
 	$(call orfs_script,dq_tile,flow/common/report.tcl,6_dq,DQ_STAGE=6_final FLOW_VARIANT=eco)

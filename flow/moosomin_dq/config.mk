@@ -86,6 +86,10 @@ export TOP_TILE_INSERTION ?= $(if $(wildcard $(tile_report)),$(shell awk '/^cloc
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(top)/trunk.tcl
 export HOLD_SLACK_MARGIN = 10
+# Sign-off of top run 9 read slew over the Liberty limit at 224 pins (0.734 ns at worst) that
+# the flow's repair had passed on its own estimates. Repair keeps a fifth of each limit in hand.
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 
 # routing
 export MAX_ROUTING_LAYER = M7
@@ -94,5 +98,5 @@ export PRE_GLOBAL_ROUTE_TCL = $(top)/grt.tcl
 # last-gasp moves, which ran for half an hour after the clock tree without gaining.
 export TNS_END_PERCENT = 20
 export SKIP_LAST_GASP = 1
-export POST_GLOBAL_ROUTE_TCL = $(DQ_COMMON)/supply.tcl
+export POST_GLOBAL_ROUTE_TCL = $(top)/grt_post.tcl
 export SKIP_REPORT_METRICS = 1

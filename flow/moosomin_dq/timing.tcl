@@ -60,6 +60,17 @@ foreach inst $tiles {
   out $report [format "%s: clock arrival %.1f ps, slew %.1f ps" [get_full_name $pin] \
     [get_property $pin arrival_max_rise] [get_property $pin slew_max]]
 }
+# clock-pin slew
+# Sign-off bounds the slew at every register clock pin at the typical corner. The flow loads the
+# slow and fast corners only, so the worst slew over those stands in for it, with the pins.
+set slews {}
+foreach pin [all_registers -clock_pins] {
+  lappend slews [list [get_property $pin slew_max] [get_full_name $pin]]
+}
+set slews [lsort -real -decreasing -index 0 $slews]
+foreach entry [lrange $slews 0 4] {
+  out $report [format "clock pin slew %.1f ps at %s" {*}$entry]
+}
 close $report
 
 # worst paths

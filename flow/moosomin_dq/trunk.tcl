@@ -338,9 +338,11 @@ for {set round 0} {$round < 8} {incr round} {
   estimate_parasitics -placement
 }
 set arrivals [lmap pin $port_clock_pins {get_property $pin arrival_max_rise}]
-puts [format "port registers: %d, %d delay buffers, clock arrival %.1f to %.1f ps, registers' mean %.1f ps" \
+set mean [register_mean]
+set late [llength [lmap arrival $arrivals {expr {$arrival > $mean + 25 ? $arrival : [continue]}}]]
+puts [format "port registers: %d, %d delay buffers, clock arrival %.1f to %.1f ps, registers' mean %.1f ps, %d late by over 25 ps" \
   [llength $port_clock_pins] $port_delays [tcl::mathfunc::min {*}$arrivals] \
-  [tcl::mathfunc::max {*}$arrivals] [register_mean]]
+  [tcl::mathfunc::max {*}$arrivals] $mean $late]
 
 # The repair steps must leave the trunk as it was balanced. global_connect passes over dont_touch
 # cells, so the trunk is tied to its supplies first.
