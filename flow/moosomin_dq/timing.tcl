@@ -3,9 +3,6 @@ source $::env(DQ_COMMON)/load.tcl
 # The stage's own SDC holds the port delays against the registers' mean clock arrival.
 read_sdc $::env(RESULTS_DIR)/$::env(DQ_STAGE).sdc
 set_propagated_clock [all_clocks]
-if {$::env(DQ_STAGE) eq "5_1_grt"} {
-  read_guides $::env(RESULTS_DIR)/route.guide
-}
 dq_parasitics
 
 set report [open $::env(REPORTS_DIR)/moosomin_dq_$::env(DQ_STAGE)_timing.txt w]
@@ -46,11 +43,12 @@ dict for {group count} $counts {
 # clock arrival at the slow corner
 # Mean arrival of the top's core registers beside the arrival at each tile's clock pin.
 set tiles [get_cells -filter "ref_name == dq_tile" *]
+set fabric [lmap pin [all_registers -clock fabric_clk -clock_pins] {get_full_name $pin}]
 set arrivals {}
 foreach pin [all_registers -clock core_clk -clock_pins] {
-  if {[get_property [get_cells -of_objects $pin] ref_name] ne "dq_tile"} {
-    lappend arrivals [get_property $pin arrival_max_rise]
-  }
+  if {[get_property [get_cells -of_objects $pin] ref_name] eq "dq_tile"} continue
+  if {[get_full_name $pin] in $fabric} continue
+  lappend arrivals [get_property $pin arrival_max_rise]
 }
 set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
 out $report [format "core registers: %d, clock arrival %.1f to %.1f ps, mean %.1f ps" [llength $arrivals] \

@@ -55,12 +55,16 @@ set mouth [trunk_buffer clk_trunk_mouth [list $relay] $mouth_x $spine_y]
 # corner, less the tile's own insertion delay, so that the drain ports keep their hold time.
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+# all_registers takes no account of case analysis, so the fabric registers, which core_clk reaches
+# through the test clock mux, are counted under it too. Their functional arrival on hclk (about
+# 230 ps) pulled the mean 11 ps early in top run 10, and they are left out.
 proc register_mean {} {
+  set fabric [lmap pin [all_registers -clock fabric_clk -clock_pins] {get_full_name $pin}]
   set arrivals {}
   foreach pin [all_registers -clock core_clk -clock_pins] {
-    if {[get_property [get_cells -of_objects $pin] ref_name] ne "dq_tile"} {
-      lappend arrivals [get_property $pin arrival_max_rise]
-    }
+    if {[get_property [get_cells -of_objects $pin] ref_name] eq "dq_tile"} continue
+    if {[get_full_name $pin] in $fabric} continue
+    lappend arrivals [get_property $pin arrival_max_rise]
   }
   return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
 }
@@ -80,9 +84,11 @@ while {[tile_arrival $tile_pins] < $target - 10} {
 
 # top tree delay
 # Where the tile's own insertion is longer than the trunk leaves of the registers' mean, the top's
-# own trees start later instead. A delay buffer goes ahead of each tree root: on the clock port's
-# net beside the trunk, below every branch that does not lead to the block gate, and on the block
-# gate's output.
+# own trees start later instead. The delay buffers form one chain on the clock port's net, ahead
+# of every top tree root and of the block gate, so that the chain is common to the gated and the
+# free registers. In top run 10 each root had a chain of its own (11 buffers, about 190 ps), and
+# the 5% derates on both chains cost the paths between the gated and free registers about 20 ps
+# that clock reconvergence pessimism removal gives back on a common chain.
 set block_gate ""
 foreach inst [$block getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]]} {
@@ -98,51 +104,12 @@ foreach inst [$block getInsts] {
 $block_gate swapMaster [[ord::get_db] findMaster ICGx4_ASAP7_75t_L]
 estimate_parasitics -placement
 
-proc leads_to {inst target} {
-  if {$inst eq $target} {
-    return 1
-  }
-  if {![string match BUF* [[$inst getMaster] getName]]} {
-    return 0
-  }
-  # the tree builder's dummy loads drive nothing
-  set net [[$inst findITerm Y] getNet]
-  if {$net eq "NULL"} {
-    return 0
-  }
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && [leads_to [$iterm getInst] $target]} {
-      return 1
-    }
-  }
-  return 0
-}
-set root_groups {}
-set net [[$block findBTerm clk] getNet]
-while {$net ne ""} {
-  set next ""
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    set inst [$iterm getInst]
-    if {$inst eq $block_gate || $inst in $::trunk} continue
-    if {[leads_to $inst $block_gate]} {
-      set next [[$inst findITerm Y] getNet]
-    } else {
-      lappend loads [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]]
-    }
-  }
-  if {[llength $loads]} {
-    lappend root_groups $loads
-  }
-  set net $next
-}
 set loads {}
-foreach iterm [[[$block_gate findITerm GCLK] getNet] getITerms] {
+foreach iterm [[[$block findBTerm clk] getNet] getITerms] {
   if {![$iterm isInputSignal] || [$iterm getInst] in $::trunk} continue
   lappend loads [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
 }
-lappend root_groups $loads
+set root_groups [list $loads]
 puts "top tree roots: [lmap group $root_groups {llength $group}] pins"
 set root_delays 0
 while {[tile_arrival $tile_pins] > $target + 10} {
@@ -157,7 +124,7 @@ while {[tile_arrival $tile_pins] > $target + 10} {
     if {$driver ne "NULL"} {
       set location [[$driver getInst] getLocation]
     } else {
-      set location [[sta::sta_to_db_inst [get_cells -of_objects [lindex $loads 0]]] getLocation]
+      set location [list $mouth_x $spine_y]
     }
     set buffer [insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -net $net -load_pins $loads \
       -location [lmap value $location {ord::dbu_to_microns $value}] \
