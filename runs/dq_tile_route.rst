@@ -391,6 +391,3 @@ Each check of the tile's bench was seen to fail once, against a copy of the RTL 
      - credit_return or drain_valid is high in the cycle after a reset cycle
    * - result tags on the buses without their capture flops
      - port 0 drained 004d004000023c6ef2 in cycle 57, expected in 58 to 58
-
-Not run or not checked
-----------------------

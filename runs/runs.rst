@@ -323,3 +323,83 @@ over all layers. Area is the die. The records beside this table give the reports
      -
      -
      - moosomin_dq_run9.rst
+   * - tile 8
+     - ``dq_tile`` rebuilt from an empty build folder, 8 threads
+     - global route
+     - +31.3
+     - 0
+     - +5.9
+     - 0
+     - not run
+     - 67.392 x 58.590
+     - dq_tile_run8.rst
+   * - tile 8, routed
+     - same run, detailed route on 8 threads
+     - GDS
+     - +30.9
+     - 0
+     - -1.4
+     - 0
+     - 0 (router)
+     - 67.392 x 58.590
+     - dq_tile_run8.rst
+   * - top 10
+     - tile run 8 floorplan views, slew and capacitance margins of 20%
+     - placement
+     - -65.7
+     - -215.6
+     - -0.4 (FF, ideal clocks)
+     - not read
+     - not run
+     - 295.056 x 147.150
+     - moosomin_dq_run10.rst
+   * - top 10
+     - block gate moved to its loads, tile run 8 global-route views
+     - clock tree
+     - -0.5
+     - -1.2
+     - +8.7 (SS); +6.6 (FF)
+     - not read
+     - not run
+     - 295.056 x 147.150
+     - moosomin_dq_run10.rst
+   * - top 10
+     - same database, shift-mode hold pass on the global routes
+     - global route
+     - -28.2
+     - -111.9
+     - +24.7 (SS); +10.0 (FF)
+     - 0
+     - not run
+     - 295.056 x 147.150
+     - moosomin_dq_run10.rst
+   * - tile ECO 4
+     - ``make dq_tile-views`` on tile run 8: sign-off's extraction, hold margin 12 ps, incremental route
+     - GDS, whole sign-off (recorded, SIGNOFF PASS)
+     - +13.8
+     - 0
+     - +9.8
+     - 0
+     - 0 (router and deck)
+     - 67.392 x 58.590
+     - dq_tile_run8.rst
+   * - top 11
+     - top run 10's placement, one root delay chain, registers' mean without the fabric, routed tile views
+     - clock tree
+     - +0.5
+     - 0
+     - +22.3 (SS); +3.3 (FF)
+     - not read
+     - not run
+     - 295.056 x 147.150
+     - moosomin_dq_run10.rst
+   * - top 11
+     - same database
+     - global route
+     - -53.8
+     - -82.2
+     - +26.2 (SS); +10.0 (FF)
+     - 0
+     - not run
+     - 295.056 x 147.150
+     - moosomin_dq_run10.rst

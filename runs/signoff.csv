@@ -5,13 +5,13 @@ dq_tile,core_area_um2,3813.6
 dq_tile,die_area_um2,3948.5
 dq_tile,excepted_endpoints,0
 dq_tile,exceptions,2
-dq_tile,hold_slack_ns,0.010359
+dq_tile,hold_slack_ns,0.009826
 dq_tile,period_ns,1.25
-dq_tile,power_mw,2.38704
-dq_tile,setup_slack_ns,0.017221
+dq_tile,power_mw,2.38696
+dq_tile,setup_slack_ns,0.013837
 dq_tile,synth_cells,15963
 dq_tile,timed_endpoints,13666
-dq_tile,wire_length_um,94782.3
+dq_tile,wire_length_um,94563.5
 moosomin_dq,bench_accept_rate,4
 moosomin_dq,bench_drain_rate_per_tile,2
 moosomin_dq,bench_ready_latency_cycles,7
