@@ -189,6 +189,20 @@ Neither run is worth routing as it stands. Besides ``s1_ready``, both keep a clo
 registers directly and sign-off's limit is 60 ps at TT, and both repair on global routes of a
 register tree that the tree step never saw.
 
+The worst placed path of run 10 shows where the rename-input path spends its cycle. The input
+budget leaves it 500 ps after the edge, and 17 cells and the wires between them take 732 ps to
+``s1_ready[2]``. One buffer drives 32.5 fF out of the input stage towards steering (76.8 ps of
+wire and 234 ps of slew at the far end), and the rest is the ready computation itself::
+
+   500.0 ps   rename_uop[128] (input external delay)
+   654.8 ps   place6891/Y (BUFx5), 32.5 fF, fanout 4
+   731.6 ps   _25482_/A (INVx1), after the wire
+   1252.5 ps  u_steering.s1_ready[2]$_DFF_P_/D, required 1186.8 ps, slack -65.7 ps
+
+The bench measures a ready latency of 7 cycles against the specification's limit of 8, which
+leaves one cycle for a register stage on this path. Whether the handshake with ``rename_ready``
+allows it was not worked through.
+
 Not run or not checked
 ----------------------
 
