@@ -210,5 +210,9 @@ Not run or not checked
 - The tile views came from the tile's floorplan, global route and pre-ECO route, not from its
   signed-off ECO (tile ECO 4), whose routed clock insertion (308.9 ps) is within 1.3 ps of the
   307.6 ps that run 11 used.
-- The clock layer range of the global route and the spine's congestion under the register tree
-  were not read.
+- Two probes globally routed run 11's tree database afresh (4 threads, the top's layer
+  adjustments). With the flow's clock layers, the registers' clock arrivals came out later than on
+  placement estimates by 8.0 ps at least, 27.3 ps at the median, 92.4 ps at the 95th percentile
+  and 112.7 ps at most. With the clock confined to M5 to M7 (``set_routing_layers -clock``) the
+  global route ended in congestion (GRT-0116), so confining the clock there is no fix on its own.
+  The spine's congestion under the register tree was not read.
