@@ -2,11 +2,11 @@ Moosomin-DQ design review
 =========================
 
 The plan was reviewed independently before design work, from the requirements and the plan alone.
-A second review of the revised plan followed, and a third of the changes made after the first
-full layout. Each row gives the
-failing case, its severity, the fix or the reason for none, the bench run or flow run that covers
-it, and whether the case still holds for the design as fixed. Bench runs are named by their
-``+test`` value.
+A second review of the revised plan followed, a third of the changes made after the first full
+layout, and a fourth of the input stage's change after the top's trial runs 10 and 11. Each row
+gives the failing case, its severity, the fix or the reason for none, the bench run or flow run
+that covers it, and whether the case still holds for the design as fixed. Bench runs are named by
+their ``+test`` value.
 
 First review
 ------------
@@ -358,4 +358,85 @@ the design.
      - It is specified: no tile is offered, the skid buffer fills and ``rename_ready`` falls, and
        steering resumes once a mask with a set bit has arrived and the tile is warm.
      - bench ``mask_changes`` (all-zero mask)
+     - no
+
+Fourth review
+-------------
+
+The input stage's change after top runs 10 and 11 was reviewed from the requirements and a
+description of the changed plan alone. Every transferred group now enters the skid buffer, and
+S1 loads only the buffer's head, so that the rename port's micro-ops no longer reach S1's ready
+bits through the next-group look-up in their own cycle. The reviewer worked the claims of the
+changed plan through cycle tables for a full-rate stream, stalls of 1, 2 and 5 cycles, a closed
+block gate, same-group and cross-group dependences, tag broadcasts from three cycles before the
+transfer to the entry write, mask changes, an all-zero mask and a core reset with three groups
+held. Latency (7 cycles in every uncontended case), throughput (a group a cycle), H = 4 and the
+harmlessness of the forced-unready rule held in every case worked.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 16 12
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+     - Holds as fixed
+   * - 1
+     - The plan claimed that a stall drops ``rename_ready`` after the same number of groups as
+       before. In steady state the skid buffer now holds one group at every cycle boundary, so a
+       stall of k cycles accepts one group fewer before ``rename_ready`` falls (19, 18 and 15
+       groups in 20 cycles for k = 1, 2 and 5, against 20, 19 and 16).
+     - fault in the plan
+     - The specification states the buffering as it is. Stalls arise only when a tile is full or
+       offers no slot, which the throughput requirement excludes, and no group is lost, overwritten
+       or reordered.
+     - the bench compares ``rename_ready`` with the reference model in every cycle of every test
+       (``full_holds``, ``random``)
+     - no
+   * - 2
+     - ``rename_scoreboard`` still reaches S1's and S2's ready bits within its cycle, through the
+       look-ups, 16 loads a bit.
+     - risk
+     - Not changed. Registering the scoreboard would raise H to 5 and change the tile. The paths
+       are read in the top's placed and routed timing.
+     - top run 12, paths from ``rename_scoreboard`` at the global route
+     - open
+   * - 3
+     - The latency of 7 cycles after a closed block gate rests on a gate rule the plan did not
+       state: the gate must be open in every cycle that starts with a group in the skid buffer.
+     - needs a test
+     - The block gate's enable is registered from the skid buffer's and S1's next occupancy, and
+       the skid buffer is on the ungated clock. The specification states both.
+     - bench ``latency`` (ready latency 7) and the comparison with the model in every cycle
+     - no
+   * - 4
+     - Every group now writes a skid entry of 292 flops, and a burst keeps the block clock one
+       cycle longer at its tail, which adds rate-proportional power where two-cluster power
+       already misses its target.
+     - risk
+     - Measured with the three power runs on the synthesized netlists before and after.
+     - ``make power-synth``
+     - open
+   * - 5
+     - With an all-zero mask three groups are held (two before), and a group is steered two cycles
+       after its transfer, so a mask change within two cycles applies to it.
+     - needs a test
+     - As specified: no tile is offered, the groups stay in order in S1 and the skid buffer,
+       ``rename_ready`` falls, and steering uses the mask seen in its own cycle.
+     - bench ``mask_changes`` (all-zero mask)
+     - no
+   * - 6
+     - A core reset always finds groups in the skid buffer, and S1 sits behind the block gate.
+     - needs a test
+     - The block gate is held open during reset, so that S1's and S2's synchronous resets take
+       effect, and ``rename_ready`` resets low.
+     - bench ``core_reset``, ``make reset-sim``
+     - no
+   * - 7
+     - A repeater stage in the channels would bring the uncontended latency to exactly 8 cycles.
+     - none
+     - The specification records that no further stage fits between the port and the drain port.
+     - bench ``latency``
      - no

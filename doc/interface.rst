@@ -276,7 +276,7 @@ outer edge faces the cluster. In ``shift`` the tile's ports are timed against ``
      - core
      - inner
      - 0.35 ns
-     - write port p carries a micro-op in this cycle (cycle 2)
+     - write port p carries a micro-op in this cycle (cycle 3)
    * - ``wr_wakeup``
      - in
      - 54
@@ -297,7 +297,7 @@ outer edge faces the cluster. In ``shift`` the tile's ports are timed against ``
      - core
      - inner
      - 0.7 ns
-     - bit p high for one cycle per entry granted in half p (cycle 5), flops
+     - bit p high for one cycle per entry granted in half p (cycle 6), flops
    * - ``wr_payload``
      - in
      - 90
@@ -325,7 +325,7 @@ outer edge faces the cluster. In ``shift`` the tile's ports are timed against ``
      - core
      - outer
      - 0.66 ns
-     - drain port p valid (cycle 6), flops
+     - drain port p valid (cycle 7), flops
    * - ``drain_uop``
      - out
      - 144
@@ -334,7 +334,7 @@ outer edge faces the cluster. In ``shift`` the tile's ports are timed against ``
      - 0.66 ns
      - drain port p micro-op as written, bits 72p+71:72p, flops
 
-The top's crossbar drives ``wr_valid``, ``wr_wakeup``, ``wr_ready`` and ``wr_payload`` in cycle 2
+The top's crossbar drives ``wr_valid``, ``wr_wakeup``, ``wr_ready`` and ``wr_payload`` in cycle 3
 from its S2 lane registers through a 4-to-1 selection, and the tile registers them at the end of
 the cycle. ``wr_valid`` comes from a short decode, hence its early budget, and does not take the
 value 10 (port 1 alone). The tile budgets leave 100 ps of the top's port budgets for the port
@@ -610,8 +610,8 @@ Requests that meet
      - The entry being written is not eligible before the next cycle. The freed entry can be
        chosen for a write from the next cycle.
    * - both halves of one tile grant in one cycle
-     - Both drain ports are valid in the same cycle (cycle 6) and both credit bits are high in
-       cycle 5. There is no age order between the halves, so the order of micro-ops drained from
+     - Both drain ports are valid in the same cycle (cycle 7) and both credit bits are high in
+       cycle 6. There is no age order between the halves, so the order of micro-ops drained from
        different halves is free.
    * - credit return and steering to one tile in one cycle
      - Steering uses the credits at the start of the cycle. The counter adds the returned credits

@@ -90,7 +90,7 @@ Pipeline
 --------
 
 Cycle numbers count from the cycle in which a group is transferred at the rename port (cycle 0)
-and apply to a group that is steered in the following cycle.
+and apply to a group that leaves the skid buffer in the following cycle.
 
 .. list-table::
    :header-rows: 1
@@ -101,32 +101,35 @@ and apply to a group that is steered in the following cycle.
      - Work
    * - 0
      - input stage (top)
-     - transfer, next-group scoreboard look-up, load into the steering register S1 or the skid
-       buffer
+     - transfer, load into the skid buffer
    * - 1
+     - input stage (top)
+     - next-group scoreboard look-up on the head of the skid buffer, load into the steering
+       register S1
+   * - 2
      - steering (top)
      - S1 scoreboard look-up, target tile and write port of each lane, load of the lane register S2
-   * - 2
+   * - 3
      - crossbar (top) and tile
      - S2 lanes broadcast, 4-to-1 selection per tile write port, entries chosen and gate enables
        registered in the tile
-   * - 3
+   * - 4
      - tile write
      - entries written with ready bits from S2, the tag history and the current tag buses
-   * - 4
+   * - 5
      - wakeup and select
      - oldest ready entry of each half granted, its destination tag broadcast, the entry freed
-   * - 5
+   * - 6
      - read
      - granted micro-ops loaded into the drain registers, credit returned
-   * - 6
+   * - 7
      - drain
      - micro-op valid at the cluster's drain port
 
-A ready micro-op without contention therefore drains 6 cycles after it is accepted. When the block
-gate was closed in the acceptance cycle the group waits one cycle in the skid buffer and drains
-after 7 cycles. The requirement is 8. The spare cycle is kept for a repeater stage in the channels
-in case placed timing needs one, which would move the entry write to cycle 4 and raise H to 5.
+A ready micro-op without contention therefore drains 7 cycles after it is accepted. This holds
+whether or not the block gate is open in the transfer cycle, because the transfer needs no block
+clock. The requirement is 8. The spare cycle is kept for a repeater stage in the channels in case
+placed timing needs one, which would move the entry write to cycle 5 and raise H to 5.
 
 Input stage
 ~~~~~~~~~~~
@@ -136,18 +139,26 @@ buffer is a FIFO two groups deep, so ``rename_ready`` can be a flop. Its next va
 the skid buffer will hold fewer than two groups after the cycle, the core copy of the enable mask
 is valid and the core domain is not in reset.
 
-A transferred group enters S1 directly at the end of cycle 0 when the skid buffer is empty, S1
-will be empty at the end of the cycle and the block clock runs in the cycle. Otherwise the group
-goes into the skid buffer. S1 loads the head of the skid buffer at the end of a later cycle in
-which S1 is or becomes empty and the block clock runs.
+Every transferred group is pushed into the skid buffer at the end of cycle 0, whatever the state
+of S1 and of the block gate. S1 loads the head of the skid buffer at the end of a cycle in which S1
+is or becomes empty and the block clock runs, so a group enters S1 in cycle 1 at the earliest. The
+head never waits for the block clock, because the gate's enable register is set whenever the skid
+buffer will hold a group.
+
+S1 never loads from the port. ``rename_uop`` and ``rename_valid`` end at the skid buffer's flops,
+and ``rename_scoreboard`` reaches S1 only through the look-ups. A bypass from the port into S1
+would save a cycle, but its path from the rename inputs (500 ps input budget) through the
+next-group look-up into S1's ready bits missed the 1,250 ps cycle by 65.7 ps in placed layout at
+the slow corner with ideal clocks, and was the top's worst path after global routing.
 
 The scoreboard is read with 16 look-ups in each cycle. Eight serve the lanes in S1 and eight serve
-the next group, which is the head of the skid buffer or, when the skid buffer is empty, the group
-at the port. The next-group results are used only when that group enters S1 at the end of the
-cycle. A look-up returns 1 when the source is unused or its scoreboard bit is 1. In the next-group
-look-up a source is also forced not ready when its tag equals the used destination tag of an older
-lane of the same group, because the scoreboard clears that tag only from the cycle after the group
-is accepted.
+the next group, which is the head of the skid buffer. The next-group results are used only when
+that group enters S1 at the end of the cycle. A look-up returns 1 when the source is unused or its
+scoreboard bit is 1. In the next-group look-up a source is also forced not ready when its tag
+equals the used destination tag of an older lane of the same group. The scoreboard contract
+already clears that tag from cycle 1, so the rule changes no result for a core that keeps the
+contract. It keeps a dependent in the same group waiting when the scoreboard clears one cycle
+late, and the testbench checks it that way.
 
 Ready bits accumulate while a lane waits in S1. A lane leaving S1 carries its ready bits ORed with
 the look-up of that cycle into S2. Steering decides on the ready bits held at the start of the
@@ -273,7 +284,7 @@ four tag buses every cycle.
 Allocation
 ~~~~~~~~~~
 
-Entries are chosen in cycle 2 from the write valids, which arrive early in the cycle. Port 0 is
+Entries are chosen in cycle 3 from the write valids, which arrive early in the cycle. Port 0 is
 older than port 1, and steering uses port 1 only together with port 0. An entry is free when it is
 not valid and was not chosen in the cycle before. A freed entry is free from the cycle after its
 valid bit clears.
@@ -308,15 +319,15 @@ The 18 capture flops of the forwarded buses run on the ungated clock, so a tag t
 the tile or the top is gated still reaches the buses and the history. A match on any bus sets the
 ready bit at the end of the cycle.
 
-In cycle 4 each half grants its oldest entry that is valid with both ready bits set. The age matrix
+In cycle 5 each half grants its oldest entry that is valid with both ready bits set. The age matrix
 makes a written entry younger than every valid entry of its half, and port 1 younger than port 0
 written in the same cycle. The grant is registered, the valid bit clears at the end of the cycle,
 and the granted destination tag is the half's local bus in the same cycle. A dependent entry can
 therefore be granted in the cycle after its producer, and the two drain in consecutive cycles. A tag
 presented at a result port in cycle r lets a waiting entry drain in cycle r + 4 at the earliest.
 
-In cycle 5 the granted micro-ops are loaded into the drain registers and ``credit_return[p]`` is
-high for half p. In cycle 6 ``drain_valid[p]`` is high with the micro-op on port p. A drain port
+In cycle 6 the granted micro-ops are loaded into the drain registers and ``credit_return[p]`` is
+high for half p. In cycle 7 ``drain_valid[p]`` is high with the micro-op on port p. A drain port
 holds its last micro-op while its valid bit is low.
 
 Tag history
@@ -327,13 +338,13 @@ entry is written would otherwise be lost. Each tile therefore keeps the four bus
 of the last H cycles, and a written entry compares its unready sources with them and with the
 buses of the write cycle.
 
-The last look-up of a micro-op is in its steering cycle (cycle 1), and its entry is written at the
-end of cycle 3. The scoreboard lag L is 3, so a tag reads 1 no later than 3 cycles after it first
-appears on a tag bus of its cluster's tile. A tag that appears in cycle 1 - L = -2 or earlier is
-therefore seen by the look-up. A tag in cycle 3 is compared directly at the write, and tags in
-cycles -1 to 2 must come from the history::
+The last look-up of a micro-op is in its steering cycle (cycle 2), and its entry is written at the
+end of cycle 4. The scoreboard lag L is 3, so a tag reads 1 no later than 3 cycles after it first
+appears on a tag bus of its cluster's tile. A tag that appears in cycle 2 - L = -1 or earlier is
+therefore seen by the look-up. A tag in cycle 4 is compared directly at the write, and tags in
+cycles 0 to 3 must come from the history::
 
-    H = (3 - 1) + L - 1 = 4
+    H = (4 - 2) + L - 1 = 4
 
 Because a lane held in S1 is looked up again each cycle, the gap stays fixed however long the
 lane waits. A tag must not be reused within H cycles of its broadcast, or an old broadcast in the
@@ -737,8 +748,8 @@ and the control registers. The tile is tested where it stands, through the top. 
      - ``ready_latency_cycles`` at most 8 (7 expected)
    * - ``chains``
      - back-to-back dependent chains, producers steered away from their tag's cluster, split
-       sources, a consumer in its producer's group, a result tag at a gated block one cycle
-       before its consumer
+       sources, a consumer in its producer's group with the scoreboard cleared one cycle late, a
+       result tag at a gated block one cycle before its consumer
      -
    * - ``full_holds``
      - full tiles with holds at steering, a lane held longer than H while its producer drains, a

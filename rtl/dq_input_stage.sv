@@ -5,7 +5,6 @@ module dq_input_stage
 ) (
   input  logic clk,
   input  logic rst_n,
-  input  logic block_running,
   input  logic mask_valid,
   input  logic [LANES-1:0] rename_valid,
   input  logic [LANES*UOP_BITS-1:0] rename_uop,
@@ -35,20 +34,16 @@ module dq_input_stage
   logic [1:0][LANES-1:0] skid_valid;
   logic [1:0][LANES-1:0][UOP_BITS-1:0] skid_uop;
 
-  logic transfer;
   logic skid_empty;
-  logic take;
-  logic bypass;
   logic push;
   logic pop;
 
   // port transfer and skid buffer
-  assign transfer = rename_ready & (|rename_valid);
+  // every transfer is pushed so that no rename input reaches S1 within the cycle. The pop needs no
+  // block clock term, because the block gate is open in every cycle that starts with a group here
   assign skid_empty = skid_count == 2'd0;
-  assign take = block_running & s1_clears;
-  assign bypass = transfer & skid_empty & take;
-  assign push = transfer & !bypass;
-  assign pop = take & !skid_empty;
+  assign push = rename_ready & (|rename_valid);
+  assign pop = s1_clears & !skid_empty;
   assign skid_count_next = skid_count + {1'b0, push} - {1'b0, pop};
   assign skid_occupied_next = skid_count_next != 2'd0;
 
@@ -75,9 +70,9 @@ module dq_input_stage
   end
 
   // next group for S1
-  assign next_available = transfer | !skid_empty;
-  assign next_valid = skid_empty ? rename_valid : skid_valid[skid_read_pointer];
-  assign next_uop = skid_empty ? rename_uop : skid_uop[skid_read_pointer];
+  assign next_available = !skid_empty;
+  assign next_valid = skid_valid[skid_read_pointer];
+  assign next_uop = skid_uop[skid_read_pointer];
 
   // a predecoded AND-OR in two levels of sixteen replaces the mux tree, so that no tag bit drives more than
   // sixteen gates and the late scoreboard passes through the OR trees alone
@@ -104,8 +99,8 @@ module dq_input_stage
     assign s1_lookup[lane][0] = !s1_uop[lane][SOURCE0_USED] | lookup(rename_scoreboard, s1_uop[lane][SOURCE0_TAG +: TAG_BITS]);
     assign s1_lookup[lane][1] = !s1_uop[lane][SOURCE1_USED] | lookup(rename_scoreboard, s1_uop[lane][SOURCE1_TAG +: TAG_BITS]);
 
-    // a source written by an older lane of the same group is forced unready, because the scoreboard clears
-    // that tag only from the cycle after the group is accepted
+    // a source written by an older lane of the same group is forced unready. The scoreboard reads that tag
+    // as 0 by the time the group leaves the skid buffer, so this matters only for a clear that comes a cycle late
     assign tag0 = next_uop[lane][SOURCE0_TAG +: TAG_BITS];
     assign tag1 = next_uop[lane][SOURCE1_TAG +: TAG_BITS];
 

@@ -155,7 +155,6 @@ module moosomin_dq
   dq_input_stage u_input_stage (
     .clk(clk),
     .rst_n(core_rst_n),
-    .block_running(block_enable),
     .mask_valid(mask_valid),
     .rename_valid(rename_valid),
     .rename_uop(rename_uop),

@@ -245,8 +245,6 @@ class dq_model;
     logic go [LANES];
     logic stopped = 0;
     logic all_go = 1;
-    logic load = 0;
-    logic from_skid = 0;
 
     cycle++;
 
@@ -328,22 +326,15 @@ class dq_model;
       end
     end
 
-    // next group into S1
-    if (all_go && gate_enable) begin
-      if (skid_count > 0) begin
-        load = 1;
-        from_skid = 1;
-        load_group(skid_valid[0], skid_uops[0], scoreboard);
-        skid_valid[0] = skid_valid[1];
-        skid_uops[0] = skid_uops[1];
-        skid_count--;
-      end else if (accepted) begin
-        load = 1;
-        load_group(valid, uops, scoreboard);
-      end
+    // next group into S1, always the skid head, so a group accepted in this cycle loads in the next at the earliest
+    if (all_go && gate_enable && skid_count > 0) begin
+      load_group(skid_valid[0], skid_uops[0], scoreboard);
+      skid_valid[0] = skid_valid[1];
+      skid_uops[0] = skid_uops[1];
+      skid_count--;
     end
 
-    if (accepted && !(load && !from_skid)) begin
+    if (accepted) begin
       if (skid_count >= 2) begin
         errors.push_back("skid buffer overflow");
       end else begin

@@ -30,6 +30,7 @@ module moosomin_dq_tb;
   localparam int KIND_WAKE = 4;
   localparam int DRAIN_MEMORY = 64;
   localparam int HALF = ENTRIES / 2;
+  localparam int READY_LATENCY = 7;
 
   localparam int OWNER_NONE = 0;
   localparam int OWNER_US = 1;
@@ -192,6 +193,8 @@ module moosomin_dq_tb;
   wake_t set_events [$];
   wake_t forward_queue [$];
   int clear_tags [$];
+  int late_clear_tags [$];
+  logic late_clear = 0;
   int held_ids [$];
   int recent_producers [$];
 
@@ -614,7 +617,8 @@ module moosomin_dq_tb;
 
   function automatic void apply_scoreboard_events();
     foreach (clear_tags[n]) scoreboard[clear_tags[n]] = 0;
-    clear_tags.delete();
+    clear_tags = late_clear_tags;
+    late_clear_tags.delete();
     for (int n = 0; n < set_events.size(); ) begin
       wake_t wake = set_events[n];
       if (wake.cycle <= cycle) begin
@@ -800,6 +804,10 @@ module moosomin_dq_tb;
     if (word !== uop_word[id]) begin
       fail($sformatf("tile %0d drained %018h, sent %018h", tile, word, uop_word[id]));
     end
+    if (cycle < uop_accept[id] + READY_LATENCY) begin
+      fail($sformatf("tile %0d drained a micro-op %0d cycles after its transfer, %0d at the earliest: %s",
+                     tile, cycle - uop_accept[id], READY_LATENCY, uop_text(id)));
+    end
     if (uop_tile[id] < 0) begin
       fail($sformatf("tile %0d drained a micro-op that steering has not sent: %s", tile, uop_text(id)));
     end else if (uop_tile[id] != tile) begin
@@ -869,6 +877,7 @@ module moosomin_dq_tb;
     set_events.delete();
     forward_queue.delete();
     clear_tags.delete();
+    late_clear_tags.delete();
     held_ids.delete();
     recent_producers.delete();
     group_queue.delete();
@@ -893,9 +902,9 @@ module moosomin_dq_tb;
 
   // core clock cycle
 
-  // a group accepted now may pass the skid and S1 in three cycles
+  // a group accepted now may pass the skid and S1 in four cycles
   function automatic logic fence_blocks(realtime now);
-    return fence_on && (now + 3.0 * clk_period >= fence_time);
+    return fence_on && (now + 4.0 * clk_period >= fence_time);
   endfunction
 
   function automatic logic settled();
@@ -1007,7 +1016,8 @@ module moosomin_dq_tb;
         uop_accept[id] = cycle;
         outstanding++;
         if (window_on) window_accepted++;
-        if (word[47]) clear_tags.push_back(word[71:64]);
+        if (word[47] && late_clear) late_clear_tags.push_back(word[71:64]);
+        else if (word[47]) clear_tags.push_back(word[71:64]);
       end
       pending = 0;
     end
@@ -2094,6 +2104,8 @@ module moosomin_dq_tb;
     end
     wait_quiet();
     if (probe_count == 0) fail("bench: no latency probe drained");
+    if (probe_latency_max != READY_LATENCY)
+      fail($sformatf("ready micro-ops drained up to %0d cycles after their transfer, expected %0d", probe_latency_max, READY_LATENCY));
     $display("latency: %0d ready micro-ops measured", probe_count);
     $display("FIGURE ready_latency_cycles %0d", probe_latency_max);
   endtask
@@ -2218,7 +2230,10 @@ module moosomin_dq_tb;
       if (uop_drain_tile[consumer] != k) fail("dependent of a forwarded tag left its cluster");
     end
 
-    note("intra-group dependency with a stale scoreboard bit, through the skid and through the bypass");
+    // the scoreboard clears a cycle later than the interface allows, so that only the forced-unready rule
+    // keeps the dependents waiting
+    note("intra-group dependency with a stale scoreboard bit, at an idle block and behind a probe");
+    late_clear = 1;
     for (int n = 0; n < 4; n++) begin
       int k = (2 * n + 1) % TILES;
       int dest = alloc_tag(k);
@@ -2240,6 +2255,7 @@ module moosomin_dq_tb;
       wait_quiet();
       if (uop_drain_tile[consumer] != k) fail("same-group dependent was not steered to its producer's cluster");
     end
+    late_clear = 0;
 
     note("back-to-back pairs under load");
     set_workload_knobs();
