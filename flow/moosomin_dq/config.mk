@@ -5,6 +5,7 @@ export DESIGN_NICKNAME = moosomin_dq
 project := $(abspath $(dir $(DESIGN_CONFIG))../..)
 top := $(project)/flow/moosomin_dq
 export DQ_COMMON = $(project)/flow/common
+export DQ_TOP = $(top)
 
 # tile views
 # The top takes the tile's views after its ECO, and those of the routed base run until then.
@@ -81,7 +82,8 @@ export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
 export PRE_CTS_TCL = $(top)/clock.tcl
 # The tile's mean insertion delay at its flops, from its routed report. Views written from a
 # placed tile have an ideal clock and add none.
-tile_report := $(project)/build/dq_tile/reports/asap7/dq_tile/base/dq_6_final.txt
+tile_reports := $(project)/build/dq_tile/reports/asap7/dq_tile
+tile_report := $(firstword $(wildcard $(tile_reports)/eco/dq_6_final.txt) $(tile_reports)/base/dq_6_final.txt)
 export TOP_TILE_INSERTION ?= $(if $(wildcard $(tile_report)),$(shell awk '/^clock insertion/ {print $$(NF-1)}' $(tile_report)),0)
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(top)/trunk.tcl

@@ -20,6 +20,29 @@ if {[llength $column_x] != 4} {
   error "the tile clock pins stand in [llength $column_x] columns, not 4"
 }
 
+source $::env(DQ_TOP)/port_clocks.tcl
+set ::clock_estimate -placement
+set_propagated_clock [all_clocks]
+
+# fabric clock driver
+# The fabric clock mux stands beside the AHB-Lite pins and drove the fabric tree's root over
+# 72 um with an AO21x1, 537.8 ps of slew at the slow corner on the global routes of top run 11.
+# A strong buffer beside the mux takes that wire.
+set fabric_net [$block findNet fabric_clk]
+set fabric_mux [[$fabric_net getFirstOutput] getInst]
+set fabric_loads [lmap iterm [$fabric_net getITerms] {
+  expr {[$iterm isInputSignal] ? [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] : [continue]}
+}]
+set fabric_buffer [insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -net fabric_clk -load_pins $fabric_loads \
+  -location [lmap value [$fabric_mux getLocation] {ord::dbu_to_microns $value}] \
+  -buffer_name fabric_clk_drive -net_name fabric_clk_drive_net]
+estimate_parasitics -placement
+
+# clock drivers
+# The global routes of the tree's nets run longer than their estimates here, so the limit on
+# the estimates is 45 ps.
+puts "clock drivers made stronger: [strengthen_clock_drivers 45]"
+
 proc trunk_buffer {name loads x y} {
   set net [get_full_name [get_nets -of_objects [lindex $loads 0]]]
   set buffer [insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -net $net -load_pins $loads \
@@ -34,7 +57,7 @@ proc trunk_buffer {name loads x y} {
 # the relay drives the centre buffer, and the centre drives one buffer between each pair of
 # columns. Each of those drives a buffer in front of each of its two columns, which drives the
 # clock pins of the north and the south tile there.
-set ::trunk {}
+set ::trunk [list [sta::sta_to_db_inst $fabric_buffer]]
 set sides {}
 foreach {first second} $column_x side {west east} {
   set columns_here {}
@@ -55,19 +78,6 @@ set mouth [trunk_buffer clk_trunk_mouth [list $relay] $mouth_x $spine_y]
 # corner, less the tile's own insertion delay, so that the drain ports keep their hold time.
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-# all_registers takes no account of case analysis, so the fabric registers, which core_clk reaches
-# through the test clock mux, are counted under it too. Their functional arrival on hclk (about
-# 230 ps) pulled the mean 11 ps early in top run 10, and they are left out.
-proc register_mean {} {
-  set fabric [lmap pin [all_registers -clock fabric_clk -clock_pins] {get_full_name $pin}]
-  set arrivals {}
-  foreach pin [all_registers -clock core_clk -clock_pins] {
-    if {[get_property [get_cells -of_objects $pin] ref_name] eq "dq_tile"} continue
-    if {[get_full_name $pin] in $fabric} continue
-    lappend arrivals [get_property $pin arrival_max_rise]
-  }
-  return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-}
 set target [expr {[register_mean] - $::env(TOP_TILE_INSERTION)}]
 set tile_pins [lsort -unique [concat {*}[dict values $columns]]]
 proc tile_arrival {pins} {
@@ -240,68 +250,12 @@ set_case_analysis 0 [get_ports test_mode]
 # be clocked near it. The tree leaves some of them well early, so those get a delay buffer ahead
 # of their clock pins, one leaf net at a time, until they lie within 25 ps of the mean.
 # The scan ports reach every flop, and are left out.
-set core_registers [all_registers -clock core_clk]
-set scan_ports [get_ports {scan_en test_mode scan_in* scan_out*}]
-set inputs [lmap port [all_inputs -no_clocks] {if {$port in $scan_ports} continue; set port}]
-set outputs [lmap port [all_outputs] {if {$port in $scan_ports} continue; set port}]
-set port_cells {}
-foreach path [find_timing_paths -from $inputs -path_delay max -group_path_count 100000 \
-  -endpoint_path_count 1 -unique_paths_to_endpoint] {
-  lappend port_cells [get_cells -of_objects [get_property $path endpoint]]
-}
-foreach path [find_timing_paths -to $outputs -path_delay max -group_path_count 100000 \
-  -endpoint_path_count 1] {
-  set start [get_property $path startpoint]
-  if {[get_property $start direction] ne "input"} {
-    lappend port_cells [get_cells -of_objects $start]
-  }
-}
-# The fabric registers reach core_clk only through the test clock mux, and run on hclk here.
-proc clock_sinks {net} {
-  set sinks {}
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    set inst [$iterm getInst]
-    if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
-      set out [[$inst findITerm Y] getNet]
-      if {$out ne "NULL"} {
-        lappend sinks {*}[clock_sinks $out]
-      }
-    } else {
-      lappend sinks $inst
-    }
-  }
-  return $sinks
-}
-set fabric_registers [clock_sinks [$block findNet fabric_clk]]
-if {[llength $fabric_registers] < 32} {
-  error "found [llength $fabric_registers] fabric registers below fabric_clk"
-}
-set port_clock_pins {}
-foreach cell [lsort -unique $port_cells] {
-  if {[sta::sta_to_db_inst $cell] in $fabric_registers} continue
-  if {[get_property $cell ref_name] ne "dq_tile" && $cell in $core_registers} {
-    lappend port_clock_pins [get_pins -of_objects $cell -filter "name == CLK"]
-  }
-}
+set port_clock_pins [port_clock_pins]
 set port_delays 0
 for {set round 0} {$round < 8} {incr round} {
-  set mean [register_mean]
-  set early [dict create]
-  foreach pin $port_clock_pins {
-    if {[get_property $pin arrival_max_rise] < $mean - 25} {
-      dict lappend early [get_full_name [get_nets -of_objects $pin]] $pin
-    }
-  }
-  if {![dict size $early]} break
-  dict for {net pins} $early {
-    set location [[sta::sta_to_db_inst [get_cells -of_objects [lindex $pins 0]]] getLocation]
-    set buffer [insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net $net -load_pins $pins \
-      -location [lmap value $location {ord::dbu_to_microns $value}] \
-      -buffer_name clk_port_delay -net_name clk_port_delay_net]
-    lappend ::trunk [sta::sta_to_db_inst $buffer]
-    incr port_delays
-  }
+  set added [delay_early_port_registers $port_clock_pins]
+  if {!$added} break
+  incr port_delays $added
   estimate_parasitics -placement
 }
 set arrivals [lmap pin $port_clock_pins {get_property $pin arrival_max_rise}]
