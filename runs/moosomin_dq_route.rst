@@ -463,8 +463,8 @@ scan-shift-moosomin_dq`` on the two netlists flushed every chain::
    scan shift passed: 8 chains, flops 2899 2899 2899 2899 2899 2899 2899 2896, inverted 1 1 1 1 1 1 1 0, at least 128 bits compared on each
 
 The IR maps from the run's analysis (``make ir-map``) read a worst drop of 4.17 mV on VDD and
-5.50 mV on VSS (0.60% and 0.79% of 0.7 V), in runs/moosomin_dq_ir_VDD.png and
-runs/moosomin_dq_ir_VSS.png.
+5.50 mV on VSS (0.60% and 0.79% of 0.7 V). The maps in runs/ have since been replaced by those of
+top run 11 (moosomin_dq_run12.rst).
 
 A probe of the routed database in sta (SS and FF loaded, the flow's constraints) counted the hold
 buffers that stand directly ahead of each failing setup endpoint, and the hold slack there::

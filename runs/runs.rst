@@ -403,3 +403,63 @@ over all layers. Area is the die. The records beside this table give the reports
      - not run
      - 295.056 x 147.150
      - moosomin_dq_run10.rst
+   * - top 11
+     - same database, detailed route on 8 threads (2 h 46 min), no ECO, tile ECO 4's views
+     - GDS, whole sign-off (not recorded)
+     - -84.4
+     - -717
+     - -2.8 (FF, func); -58.3 (SS, shift)
+     - 0
+     - 0 (router)
+     - 295.056 x 147.150
+     - moosomin_dq_run12.rst
+   * - flat 4
+     - ``make flat-timing`` on top run 11 with the flow's extraction, and tile ECO 4
+     - flat timing
+     - -296.6
+     - -15,353.8
+     - +21.2 (SS); -22.4 (FF)
+     - 0
+     - not run
+     - 295.056 x 147.150
+     - moosomin_dq_run12.rst
+   * - top 12
+     - input stage without its bypass, fabric clock driver, stronger register clock drivers
+     - placement
+     - -58.4
+     - -4,193.6
+     - +13.3 (SS); -41.8 (FF)
+     - not read
+     - not run
+     - 295.056 x 147.150
+     - moosomin_dq_run12.rst
+   * - top 12
+     - same database
+     - clock tree
+     - +13.8
+     - 0
+     - +14.8 (SS); +2.6 (FF)
+     - not read
+     - not run
+     - 295.056 x 147.150
+     - moosomin_dq_run12.rst
+   * - top 12
+     - same database, 30 extra router iterations
+     - global route, stopped on GRT-0116
+     - -47.4 (one pass with overflow allowed, no repair)
+     - -563.7
+     - -0.1 (SS); -12.5 (FF)
+     - 134
+     - not run
+     - 295.056 x 147.150
+     - moosomin_dq_run12.rst
+   * - top flowtest
+     - top run 11's placement with the new clock step, clock correction and repair in the post-route hook
+     - global route repair, stopped
+     - -128 to -296 (during repair; -474.1 at its start)
+     - not read
+     - +18.8 (SS); +8.9 (FF) after the tree
+     - 4 gcells (first attempt)
+     - not run
+     - 295.056 x 147.150
+     - moosomin_dq_run12.rst

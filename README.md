@@ -10,19 +10,17 @@ AHB-Lite control slave.
 
 The design is **not signed off**. The tile is signed off: rebuilt from an empty build folder by
 the committed scripts (tile run 8 and its ECO, "tile ECO 4"), it gives **SIGNOFF PASS dq_tile** in
-a whole `signoff run` (27 checks, recorded in runs/signoff.csv). After the first full layout the
-RTL changed once for a
-reason from sign-off (runs/rtl_freeze.rst): steering now reads a copy of each tile's `warm` flop
-kept beside it, which took the tiles' late `warm` output out of steering's cycle. The top was
-rebuilt on it ("top run 9") to GDS and through a whole `signoff run`: 25 checks pass (drc, lvs,
-equivalence, gatesim, crossings and mutants among them), the shift-mode hold miss at the AHB
-inputs is gone, and setup still misses by 125 ps, now through clock skew between the gated block
-clock and the register tree. Run 9 has had no ECO yet, so its slew, skew and hold misses are those
-of the flow alone. Two trial builds of the top to the global route (runs 10 and 11) since then
-read -28.2 and -53.8 ps there, and traced the rest of the miss to a rename-input path and to
-register-tree nets that route far longer than the tree step estimates.
+a whole `signoff run` (27 checks, recorded in runs/signoff.csv). The latest routed top, top run 11
+on tile ECO 4, misses setup by 84.4 ps at 38 endpoints in a whole `signoff run` with no ECO yet,
+against 125.3 ps at 1,043 in top run 9. Its remaining misses are hold in shift mode at the reset
+synchronizer, slew on long nets from the crossbar to the far tiles, port skew and one clock pin's
+slew (runs/moosomin_dq_run12.rst). Since run 11 the input stage has changed (commit 57abbf3): every
+transferred group now passes the skid buffer, which took the rename inputs out of S1's cycle and
+makes the ready latency 7 cycles in every case. Its first build (top run 12) met setup after the
+clock tree but stopped at the global route with 134 overflow at the spine's mouth, so it has no
+routed database yet.
 
-![Routed top (top run 9): M7 north over the tiles, M6 along the strips and the spine](runs/moosomin_dq_routed.png)
+![Routed top (top run 11): M7 north over the tiles, M6 along the strips and the spine](runs/moosomin_dq_routed.png)
 
 ## Targets and results
 
@@ -30,66 +28,63 @@ Each figure names its run in the last column; runs/ holds the records and runs/r
 table of runs. Tile run 8 ran the scripts of commit 460de31 and its ECO (tile ECO 4) those of
 commit 369cd39. Top run 9 ran those of commit 9f75a71 through its global route, on the RTL of
 commit d889b24 (the later assertion changes no logic). Top runs 10 and 11 ran those of commits
-369cd39 and 20ae44d. "Top ECO 2" is the second ECO round on top run 8, made before the RTL change, "flat 3"
+369cd39 and 20ae44d through the global route, on the RTL of commit 17c050f. Run 11's route ran
+the flow of commit 17c050f, and its sign-off read the RTL and bench of commit 57abbf3. Top run 12 ran the scripts of commit 821681f on
+the RTL of commit 57abbf3. "Flat 4" is the flat timing script on top run 11 with tile ECO 4. "Top ECO 2" is the second ECO round on top run 8, made before the RTL change, "flat 3"
 the flat timing script on top run 9 with the signed-off tile, "power 2" the power script on the
 routed netlists of the first tile ECO and the first top ECO round, and "power attempts" three
 RTL changes measured on the synthesized netlists.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Core clock 800 MHz, setup at SS with 5% OCV | slack not negative at sign-off | tile +13.8 ps; **top -125.3 ps** (1,043 endpoints, gated block clock launching 125 ps after the capturing registers); flat -125.3 ps | tile ECO 4, top run 9, flat 3 |
-| Hold | slack not negative | tile +9.8 ps; **top -26.4 ps** (func, FF, 74 endpoints) and **-47.4 ps** (shift, SS, 96 endpoints, scan hops between core and fabric registers; -366.1 ps in top ECO 2); flat -29.2 ps (SS), -53.2 ps (FF) | tile ECO 4, top run 9, flat 3 |
+| Core clock 800 MHz, setup at SS with 5% OCV | slack not negative at sign-off | tile +13.8 ps; **top -84.4 ps** (38 endpoints, no ECO, the crossbar's port register to tile 7's `wr_valid`; -125.3 ps at 1,043 in run 9); flat -296.6 ps on the flow's extraction (190 endpoints, an OR3x1 driving 33.7 fF to tile 7) | tile ECO 4, top run 11, flat 4 |
+| Hold | slack not negative | tile +9.8 ps; **top -2.8 ps** (func, FF, 2 endpoints) and **-58.3 ps** (shift, SS, 53 endpoints, `rst_n` into the reset synchronizer); flat +21.2 ps (SS), **-22.4 ps (FF**, 135 endpoints, rename inputs into the late skid registers) | tile ECO 4, top run 11, flat 4 |
 | Micro-ops accepted per cycle | 4 | 4.0 (`accept_rate`) | bench, `workload` |
 | Drained per tile per cycle | 2 | 2.0 (`drain_rate_per_tile`) | bench, `drain_burst` |
-| Ready micro-op, port to drain | at most 8 cycles | 7 (`ready_latency_cycles`) | bench, `latency` |
+| Ready micro-op, port to drain | at most 8 cycles | 7 in every case (`ready_latency_cycles`; 6 with an open block gate before commit 57abbf3) | bench, `latency` |
 | Tile utilization at placement | 62% | 62.1% with taps (flow report); 70.7% after the ECO (cell area 2,698.0 of 3,813.6 um2) | tile 7, tile ECO 4 |
 | Top channels | at most 10 um | west 9.936, spine 9.990, strips 9.990 um; gaps 5.184 um | top 6 |
 | Tile outline (`die_area_um2` goal) | 67.392 x 58.590 um for 62% utilization, at most 3,949.0 um2 | 67.392 x 58.590 um, 3,948.5 um2 | tile 7 |
 | Top outline (`die_area_um2` goal) | 295.056 x 147.150 um, channels of at most 10 um, at most 43,418.0 um2 | 295.056 x 147.150 um (2.01:1), 43,417.5 um2 | top 6 |
 | SLVT share | at most 35% of cells | tile 7.0% of 19,069, top 24.5% of 24,886 (floorplan check on the routed databases) | tile ECO 4, top run 9 |
-| Routing | no overflow, no violation | tile 0 and 0 (7,207 nets rerouted, seven iterations); top 0 overflow, 0 violations after 14 iterations | tile ECO 4, top run 9 |
+| Routing | no overflow, no violation | tile 0 and 0 (7,207 nets rerouted, seven iterations); top 0 overflow, 0 violations after 14 iterations (run 11); **top run 12 stopped at the global route with 134 overflow** | tile ECO 4, top runs 11 and 12 |
 | Idle power | at most 18% of full load | 14.7% (routed netlists), 12.3% (synthesized) | power 2, power 1 |
 | Two clusters at full rate | at most 40% of full load | **70.0%, missed** (routed netlists); 69.2 to 72.5% in three attempts (synthesized); 48.0% would remain with no rate-proportional energy at all | power 2, power attempts |
-| Static IR drop at 1.25x full load | at most 3% per rail (0.8% tile, 1.6% top) | tile 0.18% VDD, 0.16% VSS; top 0.54% VDD, 0.67% VSS (`make ir-map`), maps in runs/ | tile ECO 4, top run 9 |
+| Static IR drop at 1.25x full load | at most 3% per rail (0.8% tile, 1.6% top) | tile 0.18% VDD, 0.16% VSS; top 0.58% VDD, 0.74% VSS (`make ir-map`), maps in runs/ | tile ECO 4, top run 11 |
 | Mutants | 26 of 30, and 14 of 20 in control logic | top draw 29 of 30 and 16 of 20; tile draw 30 of 30 and 15 of 20 with the tile's own bench, 29 and 14 without it (a release counts only the latter) | top 8, tile ECO, tile bench |
 | Coverage | 90% of lines and branches | top 100% of lines, 98.0% of branches; tile instance 98.5% and 91.5% with the test clock arm excluded | top 8, tile 7 |
-| Clocks | skew and port skew from sign-off | tile passes; **top port skew 85.5 ps** against 62.5 at 19 of 900 port registers, clock slew 243 ps against 60 at two pins (TT) | tile ECO 4, top run 9 |
+| Clocks | skew and port skew from sign-off | tile passes; **top port skew 94.9 ps** against 62.5 at 20 of 900 port registers (skid registers late), clock slew 62.6 ps against 60 at one pin (TT) | tile ECO 4, top run 11 |
 | Cells | planned 23,000 a tile, 15,000 top, 199,000 placed | 15,402 a tile and 21,479 top at placement (taps included), 144,695 in all; after routing and the ECOs 19,069 a tile and 24,886 top, 177,438 in all | tile 7, top run 9, tile ECO 4 |
-| Sign-off | SIGNOFF PASS at both levels | **tile: SIGNOFF PASS** (27 checks); **top: SIGNOFF FAIL**, 25 checks pass, slack, clocks and electrical open, levels failed (both recorded) | tile ECO 4, top run 9 |
+| Sign-off | SIGNOFF PASS at both levels | **tile: SIGNOFF PASS** (27 checks, recorded); **top: SIGNOFF FAIL**, 23 checks pass (drc, lvs, equivalence, crossings, IR and mutants among them), slack, clocks, electrical and levels open, `rtl` and `gatesim` failed against the RTL changed after the run, `record` off the recorded run 9 (not recorded) | tile ECO 4, top run 11 |
 
 ## Open
 
-- **Top setup: -125.3 ps at SS** (1,043 endpoints, top run 9). With the warm copies the tiles'
-  `warm` no longer appears in any failing path. The worst paths now launch from the S1 registers
-  on the gated block clock at 571.7 ps and are captured on the register tree at 446.5 ps, so
-  125 ps of the cycle go to skew, and hold buffers from the repairs after the tree and at the
-  global route stand on some of them. The block gate (an ICGx1) drives the gated tree's first
-  buffer over a long wire that the tree step timed from placement estimates. Top ECO 2, on the
-  RTL before the change, had -122.4 ps. Trial runs 10 and 11 (runs/moosomin_dq_run10.rst) moved
-  the block gate to the centre of its loads and then put the root delays in one chain common to
-  the gated and free trees, and read -28.2 and -53.8 ps at the global route. What is left there
-  has two causes. The rename-input path into the `s1_ready` registers misses by 65.7 ps at
-  placement with ideal clocks, so it needs pipelining in the RTL. And nets of the register tree
-  in the spine route at up to 2.5 times the capacitance that the tree step estimates (137 ps more
-  clock delay at some `u_steering` registers), so the tree is balanced on figures that the route
-  does not keep. The stage timing report read about 150 ps short on the clock before the second
-  cause was found (it read the global routes back from a guide file), and run 9's -129.6 ps at
-  the global route came from that state.
-- **Top hold.** In the functional mode 74 endpoints miss at FF by up to 26.4 ps (rename inputs
-  into skid registers clocked 90 ps after the mean). In shift mode the AHB inputs now hold (the
-  fabric clock's test input is taken where the fabric registers are clocked at 541 ps against the
-  core's 532 ps mean, where top ECO 2 had 988 ps and -366.1 ps), and 96 scan hops between the core
-  and fabric registers miss by up to 47.4 ps. A shift-mode hold pass now runs on the global
-  routes, and in runs 10 and 11 it took such hops from -110.0 and -157.4 ps to +10.0 ps.
-- **Top slew, capacitance and clocks.** Slew is over 0.32 ns at 224 pins at SS (0.734 ns at
-  worst) and one pin is 0.3 fF over its capacitance limit, port skew is 85.5 ps against 62.5 at
-  19 registers, and clock slew is 243 ps against 60 at two hold counter flops. Run 9 has not had
-  the ECO that took top ECO 2 to 57 pins and one register. The repairs now keep a fifth of each
-  slew and capacitance limit in hand. Runs 10 and 11 show a clock-pin slew of over 90 ps at
-  `u_crossbar.s2_valid[3]`, where a third-level tree buffer drives registers directly.
-- **Top `levels`** failed in run 9's sign-off: run 9 was built on the previously signed tile
-  views, whose sign-off predates the top's RTL change. Tile ECO 4, rebuilt and signed off after
-  it, is what the next top build reads. No top has been routed on it.
+- **Top setup: -84.4 ps at SS** (38 endpoints, top run 11, routed with no ECO). The worst paths
+  run from the crossbar's port registers to the far tiles' write valids, where an OR3x1 drives
+  33.7 fF to tile 7 with 530.7 ps of slew on the flow's extraction (flat timing: -296.6 ps at 190
+  endpoints). These long nets are the class that the routed ECO repairs, and none ran on run 11.
+  Run 11 also still carries the rename-input path into `s1_ready`. The input stage's change (every
+  group through the skid buffer, commit 57abbf3) removes that path: top run 12 placed at -58.4 ps
+  with ideal clocks (now on S1's load enable from the in-order stop, 163 endpoints) and met setup
+  after the clock tree (+13.8 ps), but its global route ended with 134 overflow at the spine's
+  mouth and the north strip's west end, and 8% more wire than run 11 (runs/moosomin_dq_run12.rst).
+  Next: the channel congestion at the spine's mouth, then route, ECO and sign-off of the changed
+  top. The register tree's nets still route longer than the tree step estimates; a correction of
+  the port registers' clocks on the global routes was tried and taken out, since repair behind it
+  started 258 ps worse than without it for a reason not found.
+- **Top hold.** Run 11 misses by 2.8 ps at 2 endpoints in the functional mode at FF, and by 58.3 ps
+  at 53 endpoints in shift mode, where `rst_n` enters the reset synchronizer. Flat timing at FF
+  misses by 22.4 ps at 135 endpoints, the rename inputs into skid registers that the tree clocks
+  late (sign-off's port skew).
+- **Top slew, capacitance and clocks.** Run 11: slew over 0.32 ns at 140 pins at SS (0.567 ns at
+  worst), port skew 94.9 ps against 62.5 at 20 registers, and clock slew 62.6 ps against 60 at
+  `u_crossbar.s2_valid[3]` (TT). The tree step now makes the drivers of slow register clock pins
+  stronger and buffers the fabric clock mux's output (537.8 ps of slew on run 11's global routes),
+  which no routed top has yet.
+- **Top run 11's sign-off** (not recorded) fails `rtl` and `gatesim` because it compared run 11's
+  netlist, built before the input stage's change, with the changed RTL and bench; they say nothing
+  about run 11. `levels` is open because the tile's sign-off report predates that change, which
+  touches no tile file; the tile's sign-off was run again on the same layout (see below).
 - **Two-cluster power is 70.0% of full load** against 40% (power 2). The energy per accepted
   micro-op by unit (runs/power_breakdown.rst) shows that with no rate-proportional energy at all
   the ratio would still be 48.0%: the top's idle power and the six disabled tiles weigh against a
@@ -101,8 +96,9 @@ RTL changes measured on the synthesized netlists.
   setup 8.5 ps below and hold 2.2 ps above sign-off after the route (tile ECO 4); the top's
   correlation has not been measured, since run 9 had no ECO.
 - `make signoff` has not yet run from a clean checkout as one command. Its tile half ran as
-  separate targets on this machine (tile run 8 and tile ECO 4); no top has been routed here, so
-  flat timing, power of the routed netlists, the top's scan shift and the hand-off could not run.
+  separate targets (tile run 8 and tile ECO 4). On top run 11, flat timing, the top's scan shift
+  (8 chains passed) and the IR maps ran; power of the routed netlists and the hand-off need a
+  top ECO database, which no top has on this machine.
 - The router cut two tile nets and 24 top nets inside their own pins, which made the ECO's
   incremental route stop with DRT-1231. The ECO now reroutes those nets, and the tile's ECO route
   is incremental: on tile run 8 it rerouted 7,207 nets without a stop, in 1 h 47 min, no faster
@@ -119,9 +115,8 @@ RTL changes measured on the synthesized netlists.
   bench's `core_reset`, `fabric_reset` and `mask_changes` tests.
 - The bench never raises `test_mode`, so the test clock and reset bypass are covered only by the
   scan shift simulation.
-- The hand-off (`make handoff`) reads the ECO variants. The last top ECO (top ECO 2) was built
-  on the RTL before the warm copies, and the present build machine holds no top ECO, so the
-  hand-off has not been rebuilt.
+- The hand-off (`make handoff`) reads the ECO variants, and no top ECO has been built since the
+  warm copies, so the hand-off has not been rebuilt.
 - Cell count: 144,695 placed (177,438 after routing and the ECOs) against the planned 199,000, with
   `ENTRIES` at 26, the largest accepted value. No logic is added to reach a size. The
   specification's `cells` limits (32,000 for the tile, 38,000 for the top) are about twice each
