@@ -416,9 +416,12 @@ harmlessness of the forced-unready rule held in every case worked.
        cycle longer at its tail, which adds rate-proportional power where two-cluster power
        already misses its target.
      - risk
-     - Measured with the three power runs on the synthesized netlists before and after.
-     - ``make power-synth``
-     - open
+     - Measured with the three power runs on the synthesized netlists before and after. At full
+       rate the skid buffer already held a group in nearly every cycle, so the bypass was seldom
+       taken. The top drew 4.82 mW at full load before and 4.57 mW after, two-cluster power fell
+       from 69.0% to 68.6% of full load, and idle stayed at 12.6%.
+     - ``make power-synth`` (top runs 11 and 12, moosomin_dq_run12.rst)
+     - no
    * - 5
      - With an all-zero mask three groups are held (two before), and a group is steered two cycles
        after its transfer, so a mask change within two cycles applies to it.

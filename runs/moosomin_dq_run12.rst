@@ -125,6 +125,33 @@ Whether the change itself or the placement raised the wire by 8% was not separat
 buffer's registers sit further east than in run 10 (mean x 63.7 um against 42.2 um), and S1's
 micro-op registers further west (104.7 um against 113.7 um).
 
+Power of the change ("power 3")
+-------------------------------
+
+``make power-synth`` on the synthesized netlists of run 11 (bypass in place) and run 12 (without),
+each with the tile's synthesized netlist and the bench of its own RTL, in power folders of their
+own. At full rate the skid buffer already held a group in nearly every cycle, so the bypass was
+seldom taken, and dropping its multiplexer and look-up inputs lowered the top's power:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Synthesized netlists
+     - run 11
+     - run 12
+   * - full load, whole (top)
+     - 18.09 mW (4.82)
+     - 17.84 mW (4.57)
+   * - two clusters / full load
+     - 69.0%
+     - 68.6%
+   * - idle / full load
+     - 12.6%
+     - 12.6%
+   * - rate-proportional part R / full load
+     - 52.1%
+     - 51.4%
+
 Clock correction on the global routes, tried and taken out
 ----------------------------------------------------------
 
@@ -145,5 +172,4 @@ Not run or not checked
 
 - No ECO ran on run 11, and its sign-off was not recorded.
 - Run 12 was not routed. Its timing at the global route after repair is not known.
-- The power of run 12's synthesized netlist against run 11's was measured with ``make
-  power-synth`` as far as it is given in the power record; see the README for the figures.
+- Run 12's sign-off and flat timing were not run.

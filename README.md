@@ -31,7 +31,9 @@ commit d889b24 (the later assertion changes no logic). Top runs 10 and 11 ran th
 369cd39 and 20ae44d through the global route, on the RTL of commit 17c050f. Run 11's route ran
 the flow of commit 17c050f, and its sign-off read the RTL and bench of commit 57abbf3. Top run 12 ran the scripts of commit 821681f on
 the RTL of commit 57abbf3. "Flat 4" is the flat timing script on top run 11 with tile ECO 4. "Top ECO 2" is the second ECO round on top run 8, made before the RTL change, "flat 3"
-the flat timing script on top run 9 with the signed-off tile, "power 2" the power script on the
+the flat timing script on top run 9 with the signed-off tile, "power 3" `make power-synth` on the
+synthesized netlists of top runs 11 and 12 (before and after the input stage's change), "power 2"
+the power script on the
 routed netlists of the first tile ECO and the first top ECO round, and "power attempts" three
 RTL changes measured on the synthesized netlists.
 
@@ -48,14 +50,14 @@ RTL changes measured on the synthesized netlists.
 | Top outline (`die_area_um2` goal) | 295.056 x 147.150 um, channels of at most 10 um, at most 43,418.0 um2 | 295.056 x 147.150 um (2.01:1), 43,417.5 um2 | top 6 |
 | SLVT share | at most 35% of cells | tile 7.0% of 19,069, top 24.5% of 24,886 (floorplan check on the routed databases) | tile ECO 4, top run 9 |
 | Routing | no overflow, no violation | tile 0 and 0 (7,207 nets rerouted, seven iterations); top 0 overflow, 0 violations after 14 iterations (run 11); **top run 12 stopped at the global route with 134 overflow** | tile ECO 4, top runs 11 and 12 |
-| Idle power | at most 18% of full load | 14.7% (routed netlists), 12.3% (synthesized) | power 2, power 1 |
-| Two clusters at full rate | at most 40% of full load | **70.0%, missed** (routed netlists); 69.2 to 72.5% in three attempts (synthesized); 48.0% would remain with no rate-proportional energy at all | power 2, power attempts |
+| Idle power | at most 18% of full load | 14.7% (routed netlists); 12.6% (synthesized, with and without the input stage's change) | power 2, power 3 |
+| Two clusters at full rate | at most 40% of full load | **70.0%, missed** (routed netlists); 69.2 to 72.5% in three attempts, 68.6% with the input stage's change (synthesized); 48.0% would remain with no rate-proportional energy at all | power 2, power attempts, power 3 |
 | Static IR drop at 1.25x full load | at most 3% per rail (0.8% tile, 1.6% top) | tile 0.18% VDD, 0.16% VSS; top 0.58% VDD, 0.74% VSS (`make ir-map`), maps in runs/ | tile ECO 4, top run 11 |
 | Mutants | 26 of 30, and 14 of 20 in control logic | top draw 29 of 30 and 16 of 20; tile draw 30 of 30 and 15 of 20 with the tile's own bench, 29 and 14 without it (a release counts only the latter) | top 8, tile ECO, tile bench |
 | Coverage | 90% of lines and branches | top 100% of lines, 98.0% of branches; tile instance 98.5% and 91.5% with the test clock arm excluded | top 8, tile 7 |
 | Clocks | skew and port skew from sign-off | tile passes; **top port skew 94.9 ps** against 62.5 at 20 of 900 port registers (skid registers late), clock slew 62.6 ps against 60 at one pin (TT) | tile ECO 4, top run 11 |
 | Cells | planned 23,000 a tile, 15,000 top, 199,000 placed | 15,402 a tile and 21,479 top at placement (taps included), 144,695 in all; after routing and the ECOs 19,069 a tile and 24,886 top, 177,438 in all | tile 7, top run 9, tile ECO 4 |
-| Sign-off | SIGNOFF PASS at both levels | **tile: SIGNOFF PASS** (27 checks, recorded); **top: SIGNOFF FAIL**, 23 checks pass (drc, lvs, equivalence, crossings, IR and mutants among them), slack, clocks, electrical and levels open, `rtl` and `gatesim` failed against the RTL changed after the run, `record` off the recorded run 9 (not recorded) | tile ECO 4, top run 11 |
+| Sign-off | SIGNOFF PASS at both levels | **tile: SIGNOFF PASS** (27 checks, recorded; 28 on the changed RTL); **top: SIGNOFF FAIL**, 23 checks pass (drc, lvs, equivalence, crossings, IR and mutants among them), slack, clocks and electrical open, levels open until the tile's sign-off ran again, `rtl` and `gatesim` failed against the RTL changed after the run, `record` off the recorded run 9 (not recorded) | tile ECO 4, top run 11 |
 
 ## Open
 
@@ -83,8 +85,9 @@ RTL changes measured on the synthesized netlists.
   which no routed top has yet.
 - **Top run 11's sign-off** (not recorded) fails `rtl` and `gatesim` because it compared run 11's
   netlist, built before the input stage's change, with the changed RTL and bench; they say nothing
-  about run 11. `levels` is open because the tile's sign-off report predates that change, which
-  touches no tile file; the tile's sign-off was run again on the same layout (see below).
+  about run 11. `levels` was open because the tile's sign-off report predated that change, which
+  touches no tile file. The tile's whole sign-off, run again on tile ECO 4's layout with the
+  changed RTL, gives SIGNOFF PASS dq_tile (28 checks, not recorded again).
 - **Two-cluster power is 70.0% of full load** against 40% (power 2). The energy per accepted
   micro-op by unit (runs/power_breakdown.rst) shows that with no rate-proportional energy at all
   the ratio would still be 48.0%: the top's idle power and the six disabled tiles weigh against a
