@@ -401,7 +401,8 @@ harmlessness of the forced-unready rule held in every case worked.
      - risk
      - Not changed. Registering the scoreboard would raise H to 5 and change the tile. The paths
        are read in the top's placed and routed timing.
-     - top run 12, paths from ``rename_scoreboard`` at the global route
+     - top run 11 at sign-off, before the change: -50.5 ps into S2's and -47.3 ps into S1's
+       ready bits at SS
      - open
    * - 3
      - The latency of 7 cycles after a closed block gate rests on a gate rule the plan did not

@@ -63,6 +63,44 @@ runs/moosomin_dq_ir_VSS.png) read a worst drop of 4.04 mV on VDD and 5.17 mV on 
 
    scan shift passed: 8 chains, flops 2903 2901 2901 2901 2901 2905 2901 2900, inverted 1 1 1 1 1 1 1 0, at least 128 bits compared on each
 
+The 38 failing setup endpoints at SS fall into these groups (start and end registers, bit
+indices dropped):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Endpoints
+     - Worst (ps)
+   * - ``u_crossbar.s2_port`` to a tile's ``wr_valid``
+     - 1
+     - -84.4
+   * - ``rename_uop`` to ``u_steering.s1_ready``
+     - 6
+     - -83.1
+   * - ``rename_scoreboard`` to ``u_crossbar.s2_ready``
+     - 5
+     - -50.5
+   * - ``rename_scoreboard`` to ``u_steering.s1_ready``
+     - 2
+     - -47.3
+   * - ``u_crossbar.s2_valid`` and ``s2_target`` to a tile's ``wr_valid``
+     - 2
+     - -28.0
+   * - ``u_steering.rank`` to ``u_crossbar.s2_payload_north``
+     - 3
+     - -26.8
+   * - ``u_steering.s1_uop`` to the skid buffer (the bypass decision)
+     - 18
+     - -9.9
+   * - ``rename_valid`` to ``u_steering.s1_uop``
+     - 1
+     - -0.2
+
+The input stage's change removes the rename-input paths into S1 and the skid buffer's dependence
+on the bypass decision (25 endpoints). The scoreboard's paths into the ready bits of S1 and S2
+stay, as the fourth review warned (row 2), and so do the crossbar's nets into the far tiles.
+
 The worst setup path runs from the crossbar's ``s2_port[3]`` register to tile 7's ``wr_valid[0]``.
 Flat timing on the flow's own extraction (``make flat-timing`` with run 11's netlist, which reported
 2,174 drivers without parasitics) reads the same path at -296.6 ps and 190 endpoints at SS, with

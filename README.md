@@ -65,8 +65,11 @@ RTL changes measured on the synthesized netlists.
   run from the crossbar's port registers to the far tiles' write valids, where an OR3x1 drives
   33.7 fF to tile 7 with 530.7 ps of slew on the flow's extraction (flat timing: -296.6 ps at 190
   endpoints). These long nets are the class that the routed ECO repairs, and none ran on run 11.
-  Run 11 also still carries the rename-input path into `s1_ready`. The input stage's change (every
-  group through the skid buffer, commit 57abbf3) removes that path: top run 12 placed at -58.4 ps
+  Run 11 also still carries the rename-input paths into `s1_ready` (-83.1 ps) and the skid
+  buffer's dependence on the bypass decision, 25 of its 38 failing endpoints, while the scoreboard's
+  paths into the ready bits of S1 and S2 (-50.5 ps) and `rank` into the north lane registers
+  (-26.8 ps) stay. The input stage's change (every group through the skid buffer, commit 57abbf3)
+  removes the first two: top run 12 placed at -58.4 ps
   with ideal clocks (now on S1's load enable from the in-order stop, 163 endpoints) and met setup
   after the clock tree (+13.8 ps), but its global route ended with 134 overflow at the spine's
   mouth and the north strip's west end, and 8% more wire than run 11 (runs/moosomin_dq_run12.rst).
