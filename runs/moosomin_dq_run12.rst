@@ -159,9 +159,14 @@ stopped at the flow's next incremental route (recover power), which allows none.
 
 (top: horizontal demand against supply, bottom: vertical; white below a quarter, red at full use)
 
-Whether the change itself or the placement raised the wire by 8% was not separated. The skid
-buffer's registers sit further east than in run 10 (mean x 63.7 um against 42.2 um), and S1's
-micro-op registers further west (104.7 um against 113.7 um).
+The placement moved the skid buffer's registers out of the west channel: it holds 25 flip-flops in
+run 12 against 166 in run 11, and the skid registers' mean position moved east from x = 42.2 to
+63.7 um, while S1's micro-op registers moved west from 113.7 to 104.7 um. Without the bypass the
+skid registers start the next-group look-up into S1's ready bits, which timing-driven placement
+pulls towards steering, so the 288 rename inputs now run from the west edge into the strips and
+the spine before they reach a register. That fits the 8% more wire and the crowding at the west
+ends, but a placement with the skid registers held in the west channel was not tried, so the
+cause is not shown.
 
 Power of the change ("power 3")
 -------------------------------
