@@ -165,8 +165,12 @@ run 12 against 166 in run 11, and the skid registers' mean position moved east f
 skid registers start the next-group look-up into S1's ready bits, which timing-driven placement
 pulls towards steering, so the 288 rename inputs now run from the west edge into the strips and
 the spine before they reach a register. That fits the 8% more wire and the crowding at the west
-ends, but a placement with the skid registers held in the west channel was not tried, so the
-cause is not shown.
+ends. A trial placement (variant ``run12f``, from run 12's floorplan) held the 588 skid registers
+in an inclusive region over the west channel (a copy of ``flow/moosomin_dq/place.tcl`` with the
+region added, not committed). Global placement then ended with 370,188 um of wire against 350,361 um
+at the same overflow in run 12, and detailed placement could not place 13 cells (DPL-0036),
+so the west channel has no room for the skid buffer beside what it already holds. The cause of
+run 12's congestion is therefore not shown either way.
 
 Power of the change ("power 3")
 -------------------------------
