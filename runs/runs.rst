@@ -463,3 +463,13 @@ over all layers. Area is the die. The records beside this table give the reports
      - not run
      - 295.056 x 147.150
      - moosomin_dq_run12.rst
+   * - top 12f
+     - run 12's floorplan, the skid registers held in an inclusive region over the west channel
+     - placement, stopped on DPL-0036 (13 cells)
+     - not read
+     - not read
+     - not read
+     - not read
+     - not run
+     - 295.056 x 147.150
+     - moosomin_dq_run12.rst
