@@ -143,6 +143,17 @@ wires that do not fit a channel run over the neighbouring tile row instead (see 
 record). The result and drain ports cross a strip from north to south and need no horizontal
 tracks.
 
+The west channel
+----------------
+
+About 650 west edge pins face the tile rows, and their wires reach the strips and the spine along
+the west channel's vertical tracks, because the tile rows offer the top M6 alone. The channel
+therefore holds cells only at the mouths of the strips and the spine. Beside the tile rows it is
+covered by soft placement blockages, so that global placement leaves it to the wires while repair
+buffers may still stand there. With cells placed along its whole length (top run 12) the
+channel's vertical tracks ran out, the router pushed wires out over tile 0 on M6 and the global
+route ended with 134 overflow. With the blockages the same RTL routed without overflow (top run 14).
+
 Supply
 ------
 

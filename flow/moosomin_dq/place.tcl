@@ -50,3 +50,13 @@ if {[llength $hclk_loads] != 1} {
 }
 fix_near [[lindex $hclk_loads 0] getInst] [expr {[$core xMin] + round(3 * $dbu)}] \
   [expr {[$core yMax] - round(10 * $dbu)}]
+
+# west channel beside the tile rows
+# The west edge pins reach the strips and the spine through the west channel's vertical tracks,
+# which top run 12 filled (134 overflow, most of it on wires pushed out over tile 0). The channel
+# keeps its cells only at the strips' and the spine's mouths, so that beside the tile rows it
+# carries wires alone. The blockages are soft, so that repair buffers may still stand there.
+foreach {low high} $tile_rows {
+  create_blockage -soft -region [list [ord::dbu_to_microns [$core xMin]] [ord::dbu_to_microns $low] \
+    [ord::dbu_to_microns [expr {[$core xMin] + $west}]] [ord::dbu_to_microns $high]]
+}
