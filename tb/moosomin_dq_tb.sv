@@ -1654,6 +1654,9 @@ module moosomin_dq_tb;
     note("entry choice in tile 0 with one half full");
     for (int half = 0; half < 2; half++) half_choices(half);
 
+    note("pairs written into one half of tile 0 at every position");
+    for (int half = 0; half < 2; half++) pair_ages(half);
+
     note("full tiles released at both parities of their write order");
     release_full_tiles();
   endtask
@@ -1901,6 +1904,66 @@ module moosomin_dq_tb;
     release_held(other_holders[0], cycle + 1);
     release_held(holders[HALF], cycle + 1);
     for (int e = 0; e < HALF; e++) if (entry_holder[e] >= 0) release_held(entry_holder[e], cycle + 1);
+    wait_quiet();
+  endtask
+
+  // with the other half of tile 0 full, both writes of a group go to one half.
+  // HALF is odd, so HALF pairs in a row meet every adjacent pair of entries, the
+  // wrap included. Each pair wakes on its own tag in one cycle, so port 0 must
+  // drain first
+  task automatic pair_ages(int half);
+    int fill_tags [$];
+    int fill_holders [$];
+    int tags [$];
+    int holders [$];
+    int mine [$];
+
+    // skipped once the run has failed, since every wait below would then run to its limit
+    if (error_count > 0) return;
+
+    wait_quiet();
+    wait_cycles(8);
+    hold_many(0, 2, 0, fill_tags, fill_holders);
+    hold_many(0, HALF, 0, tags, holders);
+    if (model.occupancy(0) != 0) fail("bench: tile 0 is not empty before the pair plans");
+
+    for (int n = 0; n < HALF; n++) begin
+      group_t group = empty_group();
+      int here = new_uop(0, 0, 1, fill_tags[0], 0, 0);
+      int other = new_uop(0, 0, 0, 0, 1, fill_tags[1]);
+      put_lane(group, half, here);
+      put_lane(group, 1 - half, other);
+      mine.push_back(here);
+      send_group(group);
+    end
+    wait_groups_sent();
+    wait_steering_empty();
+    wait_cycles(4);
+    release_held(fill_holders[0], cycle + 1);
+    wait_drained(mine);
+    wait_cycles(2);
+
+    for (int n = 0; n < HALF && error_count == 0; n++) begin
+      group_t group = empty_group();
+      int pair [2];
+      pair[0] = new_uop(0, 0, 1, tags[n], 0, 0);
+      pair[1] = new_uop(0, 0, 1, tags[n], 0, 0);
+      put_lane(group, 0, pair[0]);
+      put_lane(group, 1, pair[1]);
+      send_group(group);
+      wait_groups_sent();
+      wait_steering_empty();
+      wait_cycles(4);
+      if (uop_tile[pair[0]] != 0 || uop_half[pair[0]] != half || uop_half[pair[1]] != half)
+        fail($sformatf("bench: pair %0d not predicted in tile 0 half %0d", n, half));
+      release_held(holders[n], cycle + 1);
+      wait_drained('{pair[0], pair[1]});
+      if (uop_drain[pair[0]] >= uop_drain[pair[1]])
+        fail($sformatf("tile 0 half %0d drained the pair in entries %0d and %0d against its write order: %s; port 1 %s",
+                       half, uop_entry[pair[0]], uop_entry[pair[1]], uop_text(pair[0]), uop_text(pair[1])));
+    end
+
+    release_held(fill_holders[1], cycle + 1);
     wait_quiet();
   endtask
 
