@@ -473,3 +473,53 @@ over all layers. Area is the die. The records beside this table give the reports
      - not run
      - 295.056 x 147.150
      - moosomin_dq_run12.rst
+   * - top 12a
+     - run 12's tree database, layer adjustment 0.01 on M5 to M7
+     - global route, stopped while not converging
+     - not read
+     - not read
+     - +14.8 (SS); +2.6 (FF) after the tree
+     - 68 to 147 over two rounds
+     - not run
+     - 295.056 x 147.150
+     - moosomin_dq_run14.rst
+   * - top 13
+     - run 12's netlist, the scoreboard's pins facing the spine
+     - global route, stopped while not converging
+     - +5.6 after the tree
+     - 0
+     - +14.1 (SS); +5.0 (FF) after the tree
+     - 277 at the 15th iteration
+     - not run
+     - 295.056 x 147.150
+     - moosomin_dq_run14.rst
+   * - top 13a
+     - run 13's tree database, layer adjustment 0.01 on M5 to M7
+     - global route, stopped while not converging
+     - +5.6 after the tree
+     - 0
+     - +14.1 (SS); +5.0 (FF) after the tree
+     - 167 at the 15th iteration
+     - not run
+     - 295.056 x 147.150
+     - moosomin_dq_run14.rst
+   * - top 14
+     - run 12's netlist, soft blockages over the west channel beside the tile rows
+     - global route with the flow's repair
+     - -99.9 (404 endpoints; +2.6 after the tree)
+     - -8,609.8
+     - +16.3 (SS); +10.1 (FF)
+     - 0 after 23 iterations
+     - not run
+     - 295.056 x 147.150
+     - moosomin_dq_run14.rst
+   * - top 14b
+     - as top 14, the rename micro-op pins below the clock pin and the scoreboard's above
+     - global route, stopped once top 14 converged
+     - -31.4 after the tree
+     - -210.7
+     - +12.0 (SS); +5.1 (FF) after the tree
+     - 19 at the 15th iteration
+     - not run
+     - 295.056 x 147.150
+     - moosomin_dq_run14.rst

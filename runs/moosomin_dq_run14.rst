@@ -1,0 +1,140 @@
+Top runs 13 and 14: the west channel's vertical tracks
+======================================================
+
+Top run 12, the first build of the input stage without its bypass, stopped at its global route with
+134 overflow (``moosomin_dq_run12.rst``). Every run below starts from run 12's synthesized netlist
+(RTL of commit 57abbf3) on tile ECO 4's views, with the tile insertion of 308.9 ps. Trials that
+changed only the global route ran on run 12's tree database. Overflow figures at an iteration are
+the sums over the router's congestion reports (``congestion-N.rpt``), which count a little lower than
+its final report.
+
+Where the overflow came from
+----------------------------
+
+The nets in run 12's overflowing gcells were traced forward through their combinational cells to the
+first registers. Of the 514 nets, 382 end at S1's and S2's ready bits, that is the scoreboard
+look-ups, 57 at the skid buffer and 21 at ``hrdata``. Of the overflow, 65 lay on horizontal edges over
+the first 20 um of tile 0 (x = 10 to 30 um) in both rows, 23 at the north strip's west end and 39 on
+vertical edges in the west channel and beside it. Per gcell, the west channel's vertical guides filled 24.4 to 27.8 of about 26 tracks along its
+whole length, so that the router pushed wires out east over tile 0. There it has M6 alone, and
+the gcells on the tile's M6 supply pins offer 3 tracks or none. Run 12's placement had 3,479 cells in
+the west channel (24% of its area, 1,295 of them buffers).
+
+Global route trials on run 12's tree
+------------------------------------
+
+- A layer adjustment of 0.01 in place of 0.1 on M5 to M7 (variant ``run12a``) gave M5 8.8% more
+  derated resource (377,895 against 347,466) and left M6 and M7 as they were (471,276 and 927,342),
+  so that their reduction comes from obstructions, not from the adjustment. The overflow stayed
+  between 68 and 147 through two rounds of 30 extra iterations, and the run was stopped in a third.
+- An adjustment of exactly 0 on M5 to M7 routed without overflow in 14 iterations (475,150 um). Its
+  derated resources then equal the original ones on those layers (M5 414,974 against 412,366), so the
+  router had dropped the tiles' obstructions and supply pins there. That route is not valid and was
+  not used.
+- The CUGR router (``global_route -use_cugr``) ended its three stages with 20,280 wire overflow.
+
+Run 13: the scoreboard's pins facing the spine
+----------------------------------------------
+
+The scoreboard's 256 pins were held within 25 um of the spine's centre, either side of the clock pin,
+and the other rename pins below them. The ready bits then gathered at the spine's west end, and the
+tree step met setup (+5.6 ps at SS). The global route was worse than run 12's and was stopped at the
+15th iteration, with the overflow now on horizontal edges over tile 0 in the north row, where the
+scoreboard's upper half meets the tile row. The change is not in the flow.
+
+Run 14: the west channel left to the wires
+------------------------------------------
+
+Soft placement blockages now cover the west channel beside both tile rows, so that global placement
+leaves it to the wires and keeps cells at the mouths of the strips and the spine, while repair
+buffers may still stand there (``flow/moosomin_dq/place.tcl``, commit e0f3418). The pin constraints
+are the committed ones. The west channel then held 1,074 cells (8% of its area, 569 buffers). A
+second variant (``run14b``) also held the rename micro-op pins below the clock pin and the
+scoreboard above it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Setup at SS after the tree
+     - Overflow at iteration 5, 10, 15
+     - Global route
+   * - 12
+     - none
+     - +13.8 ps
+     - 465, 188, 166
+     - 134 overflow after 30 iterations, 528,227 um
+   * - 12a
+     - M5 to M7 adjustment 0.01
+     - (run 12's tree)
+     - 147, 103, 91 (second round)
+     - stopped, not converging
+   * - 13
+     - scoreboard pins facing the spine
+     - +5.6 ps
+     - 862, 251, 277
+     - stopped
+   * - 13a
+     - as 13, M5 to M7 adjustment 0.01
+     - +5.6 ps
+     - 807, 178, 167
+     - stopped
+   * - 14
+     - soft blockages in the west channel
+     - +2.6 ps
+     - 260, 65, 1
+     - **no overflow** after 23 iterations, 530,895 um
+   * - 14b
+     - as 14, rename pins split about the clock pin
+     - -31.4 ps
+     - 648, 126, 19
+     - stopped once run 14 had converged
+
+Run 14's final report::
+
+   M6              471276        138337           29.35%             0 /  0 /  0
+   M7              927333        176919           19.08%             0 /  0 /  0
+   Total          2822685        814101           28.84%             0 /  0 /  0
+   [INFO GRT-0018] Total wirelength: 530895 um
+
+Its remaining congestion moved east, onto the spine and the south row's strip edges. The wire is 9%
+longer than run 11's (487,819 um), and M7 over the tiles carries more of it (19.1% of its resource
+against about 14% in run 12). The placement moved steering and the crossbar east: S1's micro-op
+registers stand at a mean x of 125.1 um (104.7 in run 12) and S2's wakeup registers at 153.3 um.
+
+Run 14's timing on the global routes
+------------------------------------
+
+After the flow's repair on the global routes (repair_design, then setup and hold repair) the run
+misses setup by 99.9 ps at 404 endpoints at SS (TNS -8,609.8 ps), with hold met (+16.3 ps at SS,
++10.1 ps at FF), so it was not detail-routed. The failing endpoints by register group
+(``flow/moosomin_dq/timing.tcl``)::
+
+   u_steering.s1_ready                          6 endpoints, worst   -99.9 ps
+   u_input_stage.skid_uop                     251 endpoints, worst   -57.6 ps
+   u_steering.s1_uop                          103 endpoints, worst   -49.6 ps
+   u_crossbar.s2_ready                          3 endpoints, worst   -41.7 ps
+   u_credits.credits                           11 endpoints, worst   -40.2 ps
+   u_crossbar.s2_payload_south                 18 endpoints, worst   -30.8 ps
+
+The worst path starts at ``rename_scoreboard[117]``, whose budget leaves the top 750 ps, and
+reaches S1's ready bits at x = 135 to 178 um through a 45.5 fF wire with 384 ps of slew. With the
+west channel closed beside the tile rows, placement moved the ready bits, steering and the
+crossbar east (S1's ready bits stood at x = 49 to 72 um in run 13 and 59 to 129 um in run 12), and
+the scoreboard's look-ups went with them. The skid buffer's and S1's load enables lengthened the
+same way. The register tree also routes longer than the tree step estimates, as in earlier runs:
+the core registers' mean arrival rose from 516.6 ps after the tree to 554.4 ps on the global routes.
+
+Two placements follow from it: run 15 combines run 14's blockages with run 13's scoreboard pins,
+which held the ready bits at the spine's west end, and run 15b keeps the committed pins and holds
+S1's and S2's ready bits in an inclusive region over the spine's first 70 um.
+
+Not run or not checked
+----------------------
+
+- The cause of the tile's M6 offering 3 tracks or none per gcell on its supply pins was not traced
+  further. More M6 over the tiles would need the tile's straps to change.
+- Run 13's tree step left one register clock pin at 207.8 ps of slew (a level-3 clock buffer in the
+  spine drives 14 registers in the south strip, 62 um away). Run 14's worst clock pin after the tree
+  is 46.2 ps.

@@ -114,7 +114,15 @@ RTL changes measured on the synthesized netlists.
   history gate's enable terms, the tile gate held open and the history valid bits. None changes a
   port of the top under its interface rules (runs/dq_tile_route.rst gives the reasons). The tile's
   own bench catches the history's valid bits and reset, so the tile's control score stands one
-  above its bar, but a release counts the top's bench alone and leaves it at the bar.
+  above its bar, but a release counts the top's bench alone and leaves it at the bar, which the
+  requirement to stand above it does not meet. Assertions on the gate enables and on the
+  allocation rule (first free entry at or after the half's pointer) would catch them, but the
+  design's own bench may not reach inside the design (sign-off's `bench/inside` item), and the
+  mutant netlists are flattened with renamed nets, so such a reference would not build there. The
+  bench now writes pairs into one half of tile 0 at every adjacent position and requires each pair
+  to drain in write order, which catches a wrong age-matrix update on a write (seen to fail on two
+  such faults) but kills no drawn survivor. Three reset faults of the control slave outside the
+  draw (`core_active_last` reset to 1 or never reset, `mask_request` never reset) pass every run.
 - Weaknesses that no check judges. Hold repair may place a buffer between a synchronizer's two
   stages, which the chain trace does not look for. Capture with `test_mode` high is timed by
   neither sign-off mode. The handshakes' behaviour under a reset in mid-transfer is left to the
