@@ -126,13 +126,58 @@ the scoreboard's look-ups went with them. The skid buffer's and S1's load enable
 same way. The register tree also routes longer than the tree step estimates, as in earlier runs:
 the core registers' mean arrival rose from 516.6 ps after the tree to 554.4 ps on the global routes.
 
-Two placements follow from it: run 15 combines run 14's blockages with run 13's scoreboard pins,
-which held the ready bits at the spine's west end, and run 15b keeps the committed pins and holds
-S1's and S2's ready bits in an inclusive region over the spine's first 70 um.
+Runs 15 to 15e: holding the look-ups' ends
+------------------------------------------
+
+Each of these keeps run 14's blockages and changes one more thing, judged at placement and, where
+the ready bits stayed west, at the global route.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change beside run 14's blockages
+     - S1's ready bits
+     - Result
+   * - 15
+     - run 13's scoreboard pins
+     - x = 151 to 168 um
+     - stopped in the tree step, the ready bits having moved east as in run 14
+   * - 15b
+     - S1's and S2's ready bits in an inclusive region over the spine's first 70 um
+     - none
+     - global placement diverged (GPL-0305)
+   * - 15c
+     - placement density 0.54 in place of 0.41 (``PLACE_DENSITY_LB_ADDON`` 0.30)
+     - x = 157 to 202 um
+     - stopped in the tree step
+   * - 15d
+     - run 13's scoreboard pins, the 16 ready bits fixed at the spine's west end (x = 14 to 29 um)
+     - fixed
+     - setup -6.7 ps at SS after the tree (1 endpoint), hold -0.9 ps at FF; global route 992, 391
+       and 392 overflow at the 5th, 10th and 15th iterations, stopped
+   * - 15e
+     - the 16 ready bits fixed in the spine over the gap between tiles 0 and 1 (x = 76 to 91 um)
+     - fixed
+     - setup +11.9 ps at SS after the tree, hold met; the pin placer put the scoreboard's pins at
+       y = 10 to 39 um this time, and the global route had 6,537, 1,237 and 1,045 overflow on
+       horizontal edges over the south row and along the south strip, stopped
+
+The pin placer orders the rename pins afresh in each run (the scoreboard's pins at y = 72 to 124 um
+in run 12, 70 to 122 um in run 14 and 10 to 39 um in run 15e), and each order moves the input
+stage with it, so a placement that routes depends on the pins being held by constraint. Run 15d
+shows the other side of the trade. With the look-ups' ends at the west, the tags of the
+skid buffer's head and of S1 (their registers at a mean x of 92 and 132 um) and the look-up results
+run west, and the overflow moved onto horizontal edges over the rest of tile 0 (x = 30 to 80 um) in
+both rows and along the strips.
 
 Not run or not checked
 ----------------------
 
+- No run of the changed top was detail-routed, so no sign-off, flat timing or power of routed
+  netlists ran on it. Run 11 (before the change) stays the latest routed top.
+- The placement variants of runs 13 and 15 ran from copies of the committed floorplan and placement
+  scripts held outside the repository. Only run 14's blockages are in the flow.
 - The cause of the tile's M6 offering 3 tracks or none per gcell on its supply pins was not traced
   further. More M6 over the tiles would need the tile's straps to change.
 - Run 13's tree step left one register clock pin at 207.8 ps of slew (a level-3 clock buffer in the

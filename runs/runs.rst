@@ -523,3 +523,53 @@ over all layers. Area is the die. The records beside this table give the reports
      - not run
      - 295.056 x 147.150
      - moosomin_dq_run14.rst
+   * - top 15
+     - as top 14, run 13's scoreboard pins
+     - placement (stopped in the tree step)
+     - not read
+     - not read
+     - not read
+     - not run
+     - not run
+     - 295.056 x 147.150
+     - moosomin_dq_run14.rst
+   * - top 15b
+     - as top 14, the ready bits in an inclusive region at the spine's west end
+     - global placement, diverged (GPL-0305)
+     - not read
+     - not read
+     - not read
+     - not run
+     - not run
+     - 295.056 x 147.150
+     - moosomin_dq_run14.rst
+   * - top 15c
+     - as top 14, placement density 0.54
+     - placement (stopped in the tree step)
+     - not read
+     - not read
+     - not read
+     - not run
+     - not run
+     - 295.056 x 147.150
+     - moosomin_dq_run14.rst
+   * - top 15d
+     - as top 14, run 13's scoreboard pins, the ready bits fixed at the spine's west end
+     - global route, stopped while not converging
+     - -6.7 after the tree
+     - -6.7
+     - +16.4 (SS); -0.9 (FF) after the tree
+     - 392 at the 15th iteration
+     - not run
+     - 295.056 x 147.150
+     - moosomin_dq_run14.rst
+   * - top 15e
+     - as top 14, the ready bits fixed over the gap between tiles 0 and 1
+     - global route, stopped while not converging
+     - +11.9 after the tree
+     - 0
+     - +11.2 (SS); +7.2 (FF) after the tree
+     - 1,045 at the 15th iteration
+     - not run
+     - 295.056 x 147.150
+     - moosomin_dq_run14.rst

@@ -17,8 +17,12 @@ synchronizer, slew on long nets from the crossbar to the far tiles, port skew an
 slew (runs/moosomin_dq_run12.rst). Since run 11 the input stage has changed (commit 57abbf3): every
 transferred group now passes the skid buffer, which took the rename inputs out of S1's cycle and
 makes the ready latency 7 cycles in every case. Its first build (top run 12) met setup after the
-clock tree but stopped at the global route with 134 overflow at the spine's mouth, so it has no
-routed database yet.
+clock tree but stopped at the global route with 134 overflow. The cause was the west channel's
+vertical tracks, which carry the west edge pins' wires past the tile rows. With soft placement
+blockages that keep cells out of the channel beside the tile rows (top run 14) the global route
+converges with no overflow, but placement then moved the scoreboard's look-ups, the ready bits and
+steering east, and setup on the global routes misses by 99.9 ps, so the changed top has no routed
+database yet (runs/moosomin_dq_run14.rst).
 
 ![Routed top (top run 11): M7 north over the tiles, M6 along the strips and the spine](runs/moosomin_dq_routed.png)
 
@@ -30,7 +34,8 @@ commit 369cd39. Top run 9 ran those of commit 9f75a71 through its global route, 
 commit d889b24 (the later assertion changes no logic). Top runs 10 and 11 ran those of commits
 369cd39 and 20ae44d through the global route, on the RTL of commit 17c050f. Run 11's route ran
 the flow of commit 17c050f, and its sign-off read the RTL and bench of commit 57abbf3. Top run 12 ran the scripts of commit 821681f on
-the RTL of commit 57abbf3. "Flat 4" is the flat timing script on top run 11 with tile ECO 4. "Top ECO 2" is the second ECO round on top run 8, made before the RTL change, "flat 3"
+the RTL of commit 57abbf3, and top run 14 those of commit e0f3418 on the same RTL (runs 12a, 13 and
+15 to 15e were trials on copies of these scripts, runs/moosomin_dq_run14.rst). "Flat 4" is the flat timing script on top run 11 with tile ECO 4. "Top ECO 2" is the second ECO round on top run 8, made before the RTL change, "flat 3"
 the flat timing script on top run 9 with the signed-off tile, "power 3" `make power-synth` on the
 synthesized netlists of top runs 11 and 12 (before and after the input stage's change), "power 2"
 the power script on the
@@ -49,7 +54,7 @@ RTL changes measured on the synthesized netlists.
 | Tile outline (`die_area_um2` goal) | 67.392 x 58.590 um for 62% utilization, at most 3,949.0 um2 | 67.392 x 58.590 um, 3,948.5 um2 | tile 7 |
 | Top outline (`die_area_um2` goal) | 295.056 x 147.150 um, channels of at most 10 um, at most 43,418.0 um2 | 295.056 x 147.150 um (2.01:1), 43,417.5 um2 | top 6 |
 | SLVT share | at most 35% of cells | tile 7.0% of 19,069, top 24.5% of 24,886 (floorplan check on the routed databases) | tile ECO 4, top run 9 |
-| Routing | no overflow, no violation | tile 0 and 0 (7,207 nets rerouted, seven iterations); top 0 overflow, 0 violations after 14 iterations (run 11); **top run 12 stopped at the global route with 134 overflow** | tile ECO 4, top runs 11 and 12 |
+| Routing | no overflow, no violation | tile 0 and 0 (7,207 nets rerouted, seven iterations); top 0 overflow, 0 violations after 14 iterations (run 11); **top run 12 stopped at the global route with 134 overflow**; top run 14 (west channel blocked beside the tile rows) 0 overflow after 23 iterations, not detail-routed | tile ECO 4, top runs 11, 12 and 14 |
 | Idle power | at most 18% of full load | 14.7% (routed netlists); 12.6% (synthesized, with and without the input stage's change) | power 2, power 3 |
 | Two clusters at full rate | at most 40% of full load | **70.0%, missed** (routed netlists); 69.2 to 72.5% in three attempts, 68.6% with the input stage's change (synthesized); 48.0% would remain with no rate-proportional energy at all | power 2, power attempts, power 3 |
 | Static IR drop at 1.25x full load | at most 3% per rail (0.8% tile, 1.6% top) | tile 0.18% VDD, 0.16% VSS; top 0.58% VDD, 0.74% VSS (`make ir-map`), maps in runs/ | tile ECO 4, top run 11 |
@@ -73,8 +78,13 @@ RTL changes measured on the synthesized netlists.
   with ideal clocks (now on S1's load enable from the in-order stop, 163 endpoints) and met setup
   after the clock tree (+13.8 ps), but its global route ended with 134 overflow at the spine's
   mouth and the north strip's west end, and 8% more wire than run 11 (runs/moosomin_dq_run12.rst).
-  Next: the channel congestion at the spine's mouth, then route, ECO and sign-off of the changed
-  top. The register tree's nets still route longer than the tree step estimates; a correction of
+  The west channel's vertical tracks were the limit. Soft blockages beside the tile rows (top run
+  14) let the global route converge, but the scoreboard's look-ups and the ready bits then moved
+  east and setup on the global routes misses by 99.9 ps (404 endpoints: the scoreboard into S1's
+  ready bits, the skid buffer's and S1's load enables). Holding the ready bits at the west end
+  (top run 15d) met setup after the tree within 6.7 ps but moved the overflow onto tile 0's rows
+  and the strips (runs/moosomin_dq_run14.rst). The changed top therefore has no routed database.
+  The register tree's nets still route longer than the tree step estimates; a correction of
   the port registers' clocks on the global routes was tried and taken out, since repair behind it
   started 258 ps worse than without it for a reason not found.
 - **Top hold.** Run 11 misses by 2.8 ps at 2 endpoints in the functional mode at FF, and by 58.3 ps
