@@ -1,5 +1,5 @@
-Top runs 13 and 14: the west channel's vertical tracks
-======================================================
+Top runs 13 to 16: the west channel's vertical tracks
+=====================================================
 
 Top run 12, the first build of the input stage without its bypass, stopped at its global route with
 134 overflow (``moosomin_dq_run12.rst``). Every run below starts from run 12's synthesized netlist
@@ -15,8 +15,10 @@ The nets in run 12's overflowing gcells were traced forward through their combin
 first registers. Of the 514 nets, 382 end at S1's and S2's ready bits, that is the scoreboard
 look-ups, 57 at the skid buffer and 21 at ``hrdata``. Of the overflow, 65 lay on horizontal edges over
 the first 20 um of tile 0 (x = 10 to 30 um) in both rows, 23 at the north strip's west end and 39 on
-vertical edges in the west channel and beside it. Per gcell, the west channel's vertical guides filled 24.4 to 27.8 of about 26 tracks along its
-whole length, so that the router pushed wires out east over tile 0. There it has M6 alone, and
+vertical edges in the west channel and beside it. On the project's congestion map
+(``flow/moosomin_dq/congestion.tcl``, which counts 75% of each layer's tracks), the west channel's
+vertical guides fill 24.4 to 27.8 of about 26 tracks a gcell along its whole length, so that the
+router pushed wires out east over tile 0. There it has M6 alone, and
 the gcells on the tile's M6 supply pins offer 3 tracks or none. Run 12's placement had 3,479 cells in
 the west channel (24% of its area, 1,295 of them buffers).
 
@@ -162,6 +164,13 @@ the ready bits stayed west, at the global route.
      - setup +11.9 ps at SS after the tree, hold met; the pin placer put the scoreboard's pins at
        y = 10 to 39 um this time, and the global route had 6,537, 1,237 and 1,045 overflow on
        horizontal edges over the south row and along the south strip, stopped
+
+Run 16 held the scoreboard's pins between y = 70 um and 25 um below the north edge and the other
+rename pins between 10 and 68 um, with the ready bits fixed as in run 15e. The pin placer packed the
+scoreboard into y = 70 to 95 um. Setup after the tree was -2.0 ps (3 endpoints at S1's ready bits)
+with hold met, but the global route had 280, 115, 158, 103 and 103 overflow at the 5th to 25th
+iterations, on horizontal edges along the spine and the strips and over the tile rows, and was
+stopped.
 
 The pin placer orders the rename pins afresh in each run (the scoreboard's pins at y = 72 to 124 um
 in run 12, 70 to 122 um in run 14 and 10 to 39 um in run 15e), and each order moves the input

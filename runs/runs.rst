@@ -573,3 +573,13 @@ over all layers. Area is the die. The records beside this table give the reports
      - not run
      - 295.056 x 147.150
      - moosomin_dq_run14.rst
+   * - top 16
+     - as top 15e, the scoreboard's pins from y = 70 um up, the other rename pins below 68 um
+     - global route, stopped while not converging
+     - -2.0 after the tree
+     - -3.4
+     - +19.4 (SS); +1.6 (FF) after the tree
+     - 103 at the 25th iteration
+     - not run
+     - 295.056 x 147.150
+     - moosomin_dq_run14.rst

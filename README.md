@@ -34,8 +34,8 @@ commit 369cd39. Top run 9 ran those of commit 9f75a71 through its global route, 
 commit d889b24 (the later assertion changes no logic). Top runs 10 and 11 ran those of commits
 369cd39 and 20ae44d through the global route, on the RTL of commit 17c050f. Run 11's route ran
 the flow of commit 17c050f, and its sign-off read the RTL and bench of commit 57abbf3. Top run 12 ran the scripts of commit 821681f on
-the RTL of commit 57abbf3, and top run 14 those of commit e0f3418 on the same RTL (runs 12a, 13 and
-15 to 15e were trials on copies of these scripts, runs/moosomin_dq_run14.rst). "Flat 4" is the flat timing script on top run 11 with tile ECO 4. "Top ECO 2" is the second ECO round on top run 8, made before the RTL change, "flat 3"
+the RTL of commit 57abbf3, and top run 14 those of commit e0f3418 on the same RTL (runs 12a, 13, 14b and
+15 to 16 were trials on copies of these scripts, runs/moosomin_dq_run14.rst). "Flat 4" is the flat timing script on top run 11 with tile ECO 4. "Top ECO 2" is the second ECO round on top run 8, made before the RTL change, "flat 3"
 the flat timing script on top run 9 with the signed-off tile, "power 3" `make power-synth` on the
 synthesized netlists of top runs 11 and 12 (before and after the input stage's change), "power 2"
 the power script on the
@@ -83,7 +83,13 @@ RTL changes measured on the synthesized netlists.
   east and setup on the global routes misses by 99.9 ps (404 endpoints: the scoreboard into S1's
   ready bits, the skid buffer's and S1's load enables). Holding the ready bits at the west end
   (top run 15d) met setup after the tree within 6.7 ps but moved the overflow onto tile 0's rows
-  and the strips (runs/moosomin_dq_run14.rst). The changed top therefore has no routed database.
+  and the strips, and with them fixed over the gap between tiles 0 and 1 and the rename pins held
+  by constraint (top run 16) setup after the tree was -2.0 ps and the global route still ended
+  near 100 overflow along the channels (runs/moosomin_dq_run14.rst). The changed top therefore has
+  no routed database. Next: an input stage placement that keeps the look-ups' ends near the
+  scoreboard's pins without drawing the tags and results west along the channels, for example the
+  skid buffer's head and S1 held beside the ready bits, or more M6 over the tiles, which needs the
+  tile's supply straps to change.
   The register tree's nets still route longer than the tree step estimates; a correction of
   the port registers' clocks on the global routes was tried and taken out, since repair behind it
   started 258 ps worse than without it for a reason not found.
