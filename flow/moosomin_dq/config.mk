@@ -64,6 +64,11 @@ export DIE_AREA = 0 0 $(outline)
 # The core stops one row short of the top and bottom edges, where pdngen drops the rails' vias.
 export CORE_AREA = 0 0.27 $(word 1,$(outline)) $(shell echo $(word 2,$(outline)) | awk '{printf "%.3f", $$1 - 0.27}')
 export POST_FLOORPLAN_TCL = $(top)/floorplan.tcl
+# Every pin stands where top run 14's pin placer put it (flow/moosomin_dq/write_pins.tcl), so
+# that the placer's order of the rename pins no longer changes from run to run. With an empty
+# FOOTPRINT_TCL the pin placer runs on the constraints in floorplan.tcl.
+export FOOTPRINT_TCL ?= $(top)/pins.tcl
+export PRE_IO_PLACEMENT_TCL = $(if $(FOOTPRINT_TCL),$(top)/pins_held.tcl)
 export MACRO_ROWS_HALO_X = 2.5
 export MACRO_ROWS_HALO_Y = 0.54
 export PDN_TCL = $(top)/pdn.tcl
@@ -71,6 +76,8 @@ export POST_PDN_TCL = $(top)/bumps.tcl
 
 # placement
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(top)/place.tcl
+# the ready bits' place in the spine, east of the west channel (um)
+export TOP_READY_X ?= 66
 export DQ_BUFFER_CELL = BUFx2_ASAP7_75t_L
 export PLACE_DENSITY_LB_ADDON = 0.10
 export POST_GLOBAL_PLACE_TCL = $(top)/scan.tcl
@@ -96,9 +103,15 @@ export CAP_MARGIN = 20
 # routing
 export MAX_ROUTING_LAYER = M7
 export PRE_GLOBAL_ROUTE_TCL = $(top)/grt.tcl
-# Repair after the global route works on the worst fifth of the failing endpoints and skips the
+# Repair after the clock tree works on the worst fifth of the failing endpoints and skips the
 # last-gasp moves, which ran for half an hour after the clock tree without gaining.
 export TNS_END_PERCENT = 20
 export SKIP_LAST_GASP = 1
-export POST_GLOBAL_ROUTE_TCL = $(top)/grt_post.tcl
+# No repair on the global routes. With the ready bits fixed (top run 17), the route converges only
+# at its 28th iteration, and the incremental routes after the flow's repair there did not end
+# within an hour on one thread: the 290 buffers of repair_design (top run 17) and the shift-mode
+# hold buffers (top run 18, 928 endpoints) stand in the channels that the route had only just
+# cleared. Setup, slew and hold in both modes are repaired on the routed database instead
+# (moosomin_dq-eco, whose repair frees scan_en so that the shift paths get hold repair).
+export SKIP_INCREMENTAL_REPAIR = 1
 export SKIP_REPORT_METRICS = 1

@@ -60,3 +60,26 @@ foreach {low high} $tile_rows {
   create_blockage -soft -region [list [ord::dbu_to_microns [$core xMin]] [ord::dbu_to_microns $low] \
     [ord::dbu_to_microns [expr {[$core xMin] + $west}]] [ord::dbu_to_microns $high]]
 }
+
+# ready bits
+# S1's and S2's ready bits end the scoreboard's look-ups, whose inputs leave the top 750 ps. With
+# the west channel closed, placement carried them 130 um east of the scoreboard's pins (top run 14,
+# setup -99.9 ps on the global routes), so they are fixed in the spine, in two rows of eight,
+# TOP_READY_X um east of the west channel.
+set ready {}
+foreach inst [$block getInsts] {
+  if {[string match u_steering.s1_ready* [$inst getName]] || [string match u_crossbar.s2_ready* [$inst getName]]} {
+    lappend ready $inst
+  }
+}
+if {[llength $ready] != 16} {
+  error "expected 16 ready registers, found [llength $ready]"
+}
+set step [expr {round(2.16 * $dbu)}]
+set index 0
+foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $ready] {
+  set x [expr {[$core xMin] + $west + round($::env(TOP_READY_X) * $dbu) + ($index % 8) * $step}]
+  set y [expr {$spine_y + ($index < 8 ? -round(1.5 * $dbu) : round(1.5 * $dbu))}]
+  fix_near $inst $x $y
+  incr index
+}

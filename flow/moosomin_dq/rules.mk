@@ -4,7 +4,7 @@ CI_FLOW += moosomin_dq-ci
 moosomin_dq_results := $(BUILD_DIR)/moosomin_dq/results/asap7/moosomin_dq/base
 
 .PHONY: moosomin_dq-synth moosomin_dq-floorplan moosomin_dq-place moosomin_dq-cts moosomin_dq-grt \
-  moosomin_dq-final moosomin_dq-views moosomin_dq-ci moosomin_dq-picture moosomin_dq-routed-picture \
+  moosomin_dq-final moosomin_dq-views moosomin_dq-pins moosomin_dq-ci moosomin_dq-picture moosomin_dq-routed-picture \
   moosomin_dq-congestion moosomin_dq-clean moosomin_dq-eco moosomin_dq-eco-again
 
 moosomin_dq-synth:
@@ -20,6 +20,14 @@ flow/moosomin_dq/bumps.toml: moosomin_dq-floorplan
 moosomin_dq-place:
 	$(call orfs,moosomin_dq,place)
 	$(call orfs_script,moosomin_dq,flow/common/report.tcl,3_report,DQ_STAGE=3_place)
+
+# The pin map from a run whose pin placer set the pins (one built with FOOTPRINT_TCL empty).
+PINS_VARIANT ?= base
+PINS_SOURCE ?= the pin placement of top run 14 (commit e0f3418)
+
+moosomin_dq-pins:
+	$(call orfs_script,moosomin_dq,flow/moosomin_dq/write_pins.tcl,pins,DQ_STAGE=3_2_place_iop FLOW_VARIANT=$(PINS_VARIANT) \
+	  DQ_PINS_OUT=$(CURDIR)/flow/moosomin_dq/pins.tcl "DQ_PINS_SOURCE=$(PINS_SOURCE)")
 
 moosomin_dq-cts:
 	$(call orfs,moosomin_dq,cts)
