@@ -583,3 +583,55 @@ over all layers. Area is the die. The records beside this table give the reports
      - not run
      - 295.056 x 147.150
      - moosomin_dq_run14.rst
+   * - top 17
+     - as top 14 with every pin held where run 14 put it, the ready bits fixed over the gap between
+       tiles 0 and 1
+     - global route (no overflow after 28 iterations, 554,053 um); its repair's incremental route
+       did not end within an hour, stopped
+     - +1.6 after the tree
+     - 0
+     - +20.5 (SS); +9.6 (FF) after the tree
+     - 0
+     - not run
+     - 295.056 x 147.150
+     - moosomin_dq_run14.rst
+   * - top 17b
+     - as top 17, the ready bits fixed over tile 0 (x = 52 to 69 um)
+     - global route, GRT-0116
+     - +5.6 after the tree
+     - 0
+     - +10.8 (SS); +9.7 (FF) after the tree
+     - 1 after a second round of 30 extra iterations
+     - not run
+     - 295.056 x 147.150
+     - moosomin_dq_run14.rst
+   * - top 17c
+     - top 17's tree, M4 adjustment 0.15
+     - global route, stopped while no better than run 17
+     - (run 17's tree)
+     - (run 17's tree)
+     - (run 17's tree)
+     - 84 at the 20th iteration
+     - not run
+     - 295.056 x 147.150
+     - moosomin_dq_run14.rst
+   * - top 18
+     - the committed flow of top 17 (pin map, ready bits) at 12 threads
+     - placement, stopped (legalized wire equal to run 17's)
+     - not read
+     - not read
+     - not read
+     - not run
+     - not run
+     - 295.056 x 147.150
+     - moosomin_dq_run14.rst
+   * - top 18a
+     - top 17's tree, no repair on the global routes
+     - global route (as run 17); the shift-mode hold pass stalled, stopped
+     - (run 17's tree)
+     - (run 17's tree)
+     - -115.5 in shift mode on the global routes (928 endpoints)
+     - 0
+     - not run
+     - 295.056 x 147.150
+     - moosomin_dq_run14.rst

@@ -35,7 +35,9 @@ commit d889b24 (the later assertion changes no logic). Top runs 10 and 11 ran th
 369cd39 and 20ae44d through the global route, on the RTL of commit 17c050f. Run 11's route ran
 the flow of commit 17c050f, and its sign-off read the RTL and bench of commit 57abbf3. Top run 12 ran the scripts of commit 821681f on
 the RTL of commit 57abbf3, and top run 14 those of commit e0f3418 on the same RTL (runs 12a, 13, 14b and
-15 to 16 were trials on copies of these scripts, runs/moosomin_dq_run14.rst). "Flat 4" is the flat timing script on top run 11 with tile ECO 4. "Top ECO 2" is the second ECO round on top run 8, made before the RTL change, "flat 3"
+15 to 16 were trials on copies of these scripts, runs/moosomin_dq_run14.rst). Top runs 17 and 18a
+ran copies of the scripts that commit 968d364 put in the flow (pin map, ready bits), and runs 18
+and 18b those of commit 968d364 itself, on the same RTL. "Flat 4" is the flat timing script on top run 11 with tile ECO 4. "Top ECO 2" is the second ECO round on top run 8, made before the RTL change, "flat 3"
 the flat timing script on top run 9 with the signed-off tile, "power 3" `make power-synth` on the
 synthesized netlists of top runs 11 and 12 (before and after the input stage's change), "power 2"
 the power script on the
@@ -54,7 +56,7 @@ RTL changes measured on the synthesized netlists.
 | Tile outline (`die_area_um2` goal) | 67.392 x 58.590 um for 62% utilization, at most 3,949.0 um2 | 67.392 x 58.590 um, 3,948.5 um2 | tile 7 |
 | Top outline (`die_area_um2` goal) | 295.056 x 147.150 um, channels of at most 10 um, at most 43,418.0 um2 | 295.056 x 147.150 um (2.01:1), 43,417.5 um2 | top 6 |
 | SLVT share | at most 35% of cells | tile 7.0% of 19,069, top 24.5% of 24,886 (floorplan check on the routed databases) | tile ECO 4, top run 9 |
-| Routing | no overflow, no violation | tile 0 and 0 (7,207 nets rerouted, seven iterations); top 0 overflow, 0 violations after 14 iterations (run 11); **top run 12 stopped at the global route with 134 overflow**; top run 14 (west channel blocked beside the tile rows) 0 overflow after 23 iterations, not detail-routed | tile ECO 4, top runs 11, 12 and 14 |
+| Routing | no overflow, no violation | tile 0 and 0 (7,207 nets rerouted, seven iterations); top 0 overflow, 0 violations after 14 iterations (run 11); **top run 12 stopped at the global route with 134 overflow**; top run 14 (west channel blocked beside the tile rows) 0 overflow after 23 iterations; top run 17 (pins held, ready bits fixed) 0 overflow after 28 iterations; neither detail-routed | tile ECO 4, top runs 11, 12, 14 and 17 |
 | Idle power | at most 18% of full load | 14.7% (routed netlists); 12.6% (synthesized, with and without the input stage's change) | power 2, power 3 |
 | Two clusters at full rate | at most 40% of full load | **70.0%, missed** (routed netlists); 69.2 to 72.5% in three attempts, 68.6% with the input stage's change (synthesized); 48.0% would remain with no rate-proportional energy at all | power 2, power attempts, power 3 |
 | Static IR drop at 1.25x full load | at most 3% per rail (0.8% tile, 1.6% top) | tile 0.18% VDD, 0.16% VSS; top 0.58% VDD, 0.74% VSS (`make ir-map`), maps in runs/ | tile ECO 4, top run 11 |
@@ -85,11 +87,16 @@ RTL changes measured on the synthesized netlists.
   (top run 15d) met setup after the tree within 6.7 ps but moved the overflow onto tile 0's rows
   and the strips, and with them fixed over the gap between tiles 0 and 1 and the rename pins held
   by constraint (top run 16) setup after the tree was -2.0 ps and the global route still ended
-  near 100 overflow along the channels (runs/moosomin_dq_run14.rst). The changed top therefore has
-  no routed database. Next: an input stage placement that keeps the look-ups' ends near the
-  scoreboard's pins without drawing the tags and results west along the channels, for example the
-  skid buffer's head and S1 held beside the ready bits, or more M6 over the tiles, which needs the
-  tile's supply straps to change.
+  near 100 overflow along the channels, because the pin placer ordered the rename pins afresh in
+  each run. With every pin held where run 14 put it (a pin map, commit 968d364) and the ready bits
+  fixed over the gap between tiles 0 and 1 (top run 17), setup after the tree is +1.6 ps and the
+  global route ends with no overflow after 28 iterations. The flow's repair on those global routes
+  then stalled: the incremental route after its 290 buffers, and in run 18a after the shift-mode
+  hold pass's buffers, had not ended within an hour and eight minutes respectively, since the
+  buffers stand in channels that the route had only just cleared. The flow now skips repair on
+  the global routes and leaves setup, slew and hold in both modes to the ECO on the routed
+  database (runs/moosomin_dq_run14.rst). The changed top still has no routed database. Next:
+  detailed routing of run 18b's global route, the ECO, and sign-off.
   The register tree's nets still route longer than the tree step estimates; a correction of
   the port registers' clocks on the global routes was tried and taken out, since repair behind it
   started 258 ps worse than without it for a reason not found.
