@@ -635,3 +635,13 @@ over all layers. Area is the die. The records beside this table give the reports
      - not run
      - 295.056 x 147.150
      - moosomin_dq_run14.rst
+   * - top 18b
+     - top 17's tree, the committed global route (no repair on the global routes)
+     - global route (no overflow after 28 iterations, 554,053 um), not detail-routed
+     - -272.5 on the global routes, unrepaired (744 endpoints)
+     - -79,145.2
+     - -115.5 (SS); -97.6 (FF)
+     - 0
+     - not run
+     - 295.056 x 147.150
+     - moosomin_dq_run14.rst

@@ -95,8 +95,12 @@ RTL changes measured on the synthesized netlists.
   hold pass's buffers, had not ended within an hour and eight minutes respectively, since the
   buffers stand in channels that the route had only just cleared. The flow now skips repair on
   the global routes and leaves setup, slew and hold in both modes to the ECO on the routed
-  database (runs/moosomin_dq_run14.rst). The changed top still has no routed database. Next:
-  detailed routing of run 18b's global route, the ECO, and sign-off.
+  database (runs/moosomin_dq_run14.rst). That global route (top run 18b, no overflow) misses setup
+  by 272.5 ps unrepaired, mostly through the register tree: its upper nets route with three times
+  the load that the tree step estimated, so the ready bits are clocked 213 ps later than after the
+  tree. The changed top still has no routed database, and run 18b is not routed since its timing is
+  far from met. Next: route the register tree on M6 and M7 (`set_routing_layers -clock`) or ahead
+  of the signal nets, read the clock arrivals on the global routes, then route, ECO and sign-off.
   The register tree's nets still route longer than the tree step estimates; a correction of
   the port registers' clocks on the global routes was tried and taken out, since repair behind it
   started 258 ps worse than without it for a reason not found.
