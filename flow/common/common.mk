@@ -31,6 +31,14 @@ orfs = $(MAKE) --no-print-directory -j 1 -f $(FLOW_HOME)/Makefile \
 # $(call orfs_script,BLOCK,SCRIPT,LOG STEM,SETTINGS)
 orfs_script = $(call orfs,$(1),run RUN_SCRIPT=$(CURDIR)/$(2) RUN_LOG_NAME_STEM=$(3) $(4))
 
+# $(call eco_accept,BLOCK)
+# The installed openroad ended with signal 11 as it exited after the ECO script of tile run 9, 0.2 s
+# after the script had written its last file (its stack names the global router's callback
+# removal). The ECO step then stands only if the script reached its last line, "eco: done", which
+# it prints after both results are written; a stop anywhere before that fails the step.
+eco_accept = { grep -q '^eco: done' $(BUILD_DIR)/$(1)/logs/asap7/$(1)/eco/6_eco.log && \
+	echo "eco: openroad exited abnormally after the script had written its results"; }
+
 ASAP7_LEFS := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
 	$(wildcard $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef)
 PYTHON_EXE ?= python3

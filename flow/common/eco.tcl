@@ -84,6 +84,22 @@ foreach {net cell} $candidates {
   }
 }
 
+# With DQ_ECO_CLOCK_RULES = drop, the clock nets lose their double-spacing rule before the repair,
+# so that the global router's incremental session starts without it. The
+# incremental global route of top run 18b's ECO, with the tree's nets among the touched ones,
+# dropped that rule net by net and started again each time (GRT-0273), and had not ended after
+# 1 h 20 min. Wires that keep their route stand at the wider spacing, which the default rule allows.
+if {[info exists ::env(DQ_ECO_CLOCK_RULES)] && $::env(DQ_ECO_CLOCK_RULES) eq "drop"} {
+  set dropped 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+      $net setNonDefaultRule NULL
+      incr dropped
+    }
+  }
+  puts "eco: $dropped nets lost their non-default rule"
+}
+
 # repair
 # Fill comes out first so that new cells find room, and the global routes of the touched nets are
 # redone incrementally.
@@ -157,20 +173,38 @@ repair_timing_helper -setup -max_iterations 300 -skip_pin_swap -skip_buffer_remo
 repair_timing_helper -hold -skip_pin_swap -skip_buffer_removal
 
 # hold endpoints that repair leaves (RSZ-0064) get a buffer ahead of the pin, up to twelve in series
+# With DQ_ECO_HOLD_SETUP_GUARD (ps) set, an endpoint whose setup slack is below it gets no such
+# buffer: on top run 18b these buffers took setup from -31.3 to -62.1 ps. Such endpoints stay in the
+# hold figures and are listed.
 proc dq_hold_rounds {mode} {
+  set guard ""
+  if {[info exists ::env(DQ_ECO_HOLD_SETUP_GUARD)] && $::env(DQ_ECO_HOLD_SETUP_GUARD) ne ""} {
+    set guard $::env(DQ_ECO_HOLD_SETUP_GUARD)
+  }
+  set guarded [dict create]
   for {set round 0} {$round < 12} {incr round} {
     set paths [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max 0]
-    if {![llength $paths]} break
-    foreach path $paths {
-      set pin [get_property $path endpoint]
+    # the endpoints are taken before any slack query, which frees the path ends
+    set pins [lmap path $paths {get_property $path endpoint}]
+    set inserted 0
+    foreach pin $pins {
       if {[get_property $pin direction] ne "input"} continue
+      if {$guard ne "" && [get_property $pin slack_max] < $guard} {
+        dict set guarded [get_full_name $pin] [get_property $pin slack_max]
+        continue
+      }
+      incr inserted
       set net [get_full_name [get_nets -of_objects $pin]]
       set location [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation]
       insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net $net -load_pins [list $pin] \
         -location [lmap value $location {ord::dbu_to_microns $value}] \
         -buffer_name eco_hold -net_name eco_hold_net
     }
-    puts "eco: $mode hold round $round, [llength $paths] endpoints"
+    puts "eco: $mode hold round $round, [llength $pins] endpoints, $inserted buffered"
+    if {!$inserted} break
+  }
+  dict for {name slack} $guarded {
+    puts [format "eco: %s hold left at %s, setup slack %.1f ps below the guard" $mode $name $slack]
   }
 }
 dq_hold_rounds func
@@ -375,3 +409,7 @@ check_placement
 
 write_db $::env(RESULTS_DIR)/6_1_fill.odb
 write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
+
+# last line: the results above are complete
+puts "eco: done"
+flush stdout

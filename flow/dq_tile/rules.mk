@@ -70,7 +70,7 @@ dq_tile-eco:
 	$(call orfs_script,dq_tile,flow/common/eco.tcl,6_eco,FLOW_VARIANT=eco \
 	  DQ_ECO_SOURCE=$(BUILD_DIR)/dq_tile/results/asap7/dq_tile/$(dq_tile_routed) \
 	  DQ_ECO_PARASITICS=$(BUILD_DIR)/signoff/dq_tile-$(dq_tile_routed)/parasitics \
-	  NUM_CORES=8 HOLD_SLACK_MARGIN=12)
+	  NUM_CORES=8 HOLD_SLACK_MARGIN=12) || $(call eco_accept,dq_tile)
 	cp $(BUILD_DIR)/dq_tile/results/asap7/dq_tile/eco/6_1_fill.sdc $(BUILD_DIR)/dq_tile/results/asap7/dq_tile/eco/6_final.sdc
 	$(call orfs,dq_tile,FLOW_VARIANT=eco do-6_report do-gds)
 	$(call orfs_script,dq_tile,flow/common/report.tcl,6_dq,DQ_STAGE=6_final FLOW_VARIANT=eco)

@@ -103,6 +103,9 @@ export CAP_MARGIN = 20
 # routing
 export MAX_ROUTING_LAYER = M7
 export PRE_GLOBAL_ROUTE_TCL = $(top)/grt.tcl
+# The register tree's non-leaf nets are routed alone first and keep those guides (grt.tcl).
+export TOP_CLOCK_FIRST ?= 1
+export POST_GLOBAL_ROUTE_TCL = $(top)/grt_post.tcl
 # Repair after the clock tree works on the worst fifth of the failing endpoints and skips the
 # last-gasp moves, which ran for half an hour after the clock tree without gaining.
 export TNS_END_PERCENT = 20

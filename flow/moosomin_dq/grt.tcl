@@ -12,3 +12,48 @@ set_global_routing_layer_adjustment M5-M7 0.1
 if {[info exists ::env(TOP_CLOCK_LAYERS)] && $::env(TOP_CLOCK_LAYERS) ne ""} {
   set_routing_layers -signal M2-M7 -clock $::env(TOP_CLOCK_LAYERS)
 }
+
+# register tree routed first (TOP_CLOCK_FIRST = 1)
+# The router routes the tree's non-leaf nets first, but its later rounds tear them up with the
+# signal nets and reroute them around the spine, whose horizontal tracks the signal nets fill: in
+# top run 18b the net from the root buffer to the block gate took 270 um of guides for 51 um of
+# half-perimeter, and S1's ready bits were clocked about 210 ps late. With this option a separate
+# session routes those nets alone on the same tree database, before anything else stands in the
+# spine, and keeps their guides in a file. The flow's own route then routes every net as before,
+# and grt_post.tcl puts the tree's first guides back in place of its own. The global router never
+# sees the two together, so whether the tree's straight nets fit among the signal nets' guides is
+# left to the detailed route, and judged there (top run 21).
+if {[info exists ::env(TOP_CLOCK_FIRST)] && $::env(TOP_CLOCK_FIRST) == 1} {
+  set script $::env(RESULTS_DIR)/clock_first.tcl
+  set guides $::env(RESULTS_DIR)/clock_first_guides.tcl
+  set file [open $script w]
+  puts $file [string map [list @ODB@ $::env(RESULTS_DIR)/4_cts.odb @OUT@ $guides \
+    @CLOCK@ $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+    @SIGNAL@ $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+    @TREE@ $::env(DQ_TOP)/tree_nets.tcl] {
+    read_db @ODB@
+    source @TREE@
+    set_routing_layers -signal @SIGNAL@ -clock @CLOCK@
+    set nets [dq_tree_nets]
+    foreach net $nets {
+      grt::add_net_to_route $net
+    }
+    global_route
+    set out [open @OUT@ w]
+    foreach net $nets {
+      set entries {}
+      foreach guide [$net getGuides] {
+        set via [$guide getViaLayer]
+        set box [$guide getBox]
+        lappend entries [list [[$guide getLayer] getName] [expr {$via eq "NULL" ? "" : [$via getName]}] \
+          [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$guide isCongested] [$guide isConnectedToTerm] \
+          [$guide isJumper]]
+      }
+      puts $out [list [$net getName] $entries]
+    }
+    close $out
+    puts "clock first: [llength $nets] tree nets routed alone"
+  }]
+  close $file
+  puts [exec $::env(OPENROAD_EXE) -exit -no_splash -threads 1 $script 2>@1]
+}
