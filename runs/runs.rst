@@ -686,3 +686,95 @@ over all layers. Area is the die. The records beside this table give the reports
      - 0 after 13 iterations
      - 295.056 x 147.150
      - moosomin_dq_run19.rst
+   * - tile 9
+     - ``dq_tile`` rebuilt from an empty build folder on a new machine, 8 threads, to the ECO
+     - GDS, whole sign-off (recorded again, SIGNOFF PASS)
+     - +13.8
+     - 0
+     - +9.8
+     - 0
+     - 0 (router and deck)
+     - 67.392 x 58.590
+     - dq_tile_run9.rst
+   * - top 20a
+     - tree on views from tile 9's global route, committed global route settings
+     - global route, overflow after 50 rounds and restarts (GRT-0273), stopped
+     - not reached
+     - not reached
+     - not reached
+     - not converged
+     - not run
+     - 295.056 x 147.150
+     - moosomin_dq_run20.rst
+   * - top 20b
+     - top 20a's tree, the installed second global router (``-use_cugr``)
+     - global route, 35,462 overflow
+     - -405.9
+     - -100,009
+     - -136.6
+     - 35,462
+     - not run
+     - 295.056 x 147.150
+     - moosomin_dq_run20.rst
+   * - top 20c
+     - top 20a's tree, no double-spacing rule on the clock nets
+     - global route, GRT-0116 after 50 rounds
+     - not reached
+     - not reached
+     - not reached
+     - 61
+     - not run
+     - 295.056 x 147.150
+     - moosomin_dq_run20.rst
+   * - top 20d
+     - top 20a's tree, M4 adjustment 0.15
+     - global route, overflow after 50 rounds and a restart (GRT-0273), stopped
+     - not reached
+     - not reached
+     - not reached
+     - not converged
+     - not run
+     - 295.056 x 147.150
+     - moosomin_dq_run20.rst
+   * - top 20e
+     - top 20a's tree, M4 adjustment 0.15 and M6 0.0
+     - global route, converged after 12 rounds
+     - -281.3
+     - -86,384.8
+     - -138.2
+     - 0
+     - not run
+     - 295.056 x 147.150
+     - moosomin_dq_run20.rst
+   * - top 20f
+     - top 20e's route with the register tree's guides from a route of its own
+     - global route
+     - -61.8
+     - -1,208.7
+     - -28.5
+     - 0 (the tree's guides not counted)
+     - not run
+     - 295.056 x 147.150
+     - moosomin_dq_run20.rst
+   * - top 21a
+     - committed flow of commit 136a9d1 on tile run 9's views: tree routed first, committed
+       adjustments
+     - global route, overflow after 30 rounds and a restart (GRT-0273), stopped
+     - +1.6 after the tree
+     - 0 after the tree
+     - +9.6 after the tree
+     - not converged
+     - not run
+     - 295.056 x 147.150
+     - moosomin_dq_run21.rst
+   * - top 21b
+     - top 21a's tree, M4 adjustment 0.15 and M6 0.0, tree routed first
+     - global route, converged after 11 rounds; detailed route at 43 violations after 15
+       iterations, still running
+     - -81.2 (global routes, unrepaired)
+     - -1,738.6
+     - -6.8
+     - 0
+     - 43 (router, unfinished)
+     - 295.056 x 147.150
+     - moosomin_dq_run21.rst

@@ -7,7 +7,7 @@ dq_tile,excepted_endpoints,0
 dq_tile,exceptions,2
 dq_tile,hold_slack_ns,0.009826
 dq_tile,period_ns,1.25
-dq_tile,power_mw,2.38696
+dq_tile,power_mw,2.31097
 dq_tile,setup_slack_ns,0.013837
 dq_tile,synth_cells,15963
 dq_tile,timed_endpoints,13666

@@ -2,9 +2,15 @@
 # The lower layers serve the channels' own cells and keep the platform's 25%. M5 to M7 cross
 # the tiles, where no cell pins need room, and lose only 10%. With 25% everywhere the global
 # route of top run 7 was left with about 90 overflow at the north strip's west end after 30
-# iterations.
-set_global_routing_layer_adjustment M2-M4 0.25
-set_global_routing_layer_adjustment M5-M7 0.1
+# iterations. M4 and M6, the channels' horizontal layers, keep more: with 25% on M4 and 10% on
+# M6 the route of top run 21's tree (and of top run 20's) overflowed after 30 rounds and started
+# again with clock nets' spacing rules dropped (GRT-0273), and with 15% and none it converged
+# after 11 rounds in 4 minutes (top run 21b).
+set_global_routing_layer_adjustment M2-M3 0.25
+set_global_routing_layer_adjustment M4 0.15
+set_global_routing_layer_adjustment M5 0.1
+set_global_routing_layer_adjustment M6 0.0
+set_global_routing_layer_adjustment M7 0.1
 
 # layers of the register tree
 # The global router gives the clock range to non-leaf clock nets only (the tree's buffers

@@ -9,20 +9,23 @@ times, and the top `moosomin_dq` with the input stage, steering, the distributio
 AHB-Lite control slave.
 
 The design is **not signed off**. The tile is signed off: rebuilt from an empty build folder by
-the committed scripts (tile run 8 and its ECO, "tile ECO 4"), it gives **SIGNOFF PASS dq_tile** in
-a whole `signoff run` (27 checks, recorded in runs/signoff.csv). The top is not. Its input stage changed after top run 11 (commit 57abbf3): every
-transferred group now passes the skid buffer, which took the rename inputs out of S1's cycle and
-makes the ready latency 7 cycles in every case. The changed top's first routed database is top run
-18b: the committed flow (every pin held by a pin map, the ready bits fixed beside the scoreboard's
-look-ups) routes globally with no overflow and in detail with no violation. Its whole `signoff
-run`, before any ECO, gives **SIGNOFF FAIL**: 24 checks pass (drc, lvs, routing, ir, rtl, bench,
-mutants among them), setup misses by 278.4 ps and hold by 125.1 ps, slew is over its limit at 485
-pins and port skew at 42 registers (runs/moosomin_dq_run19.rst). Most of the setup miss is the
-register tree: its upper nets cross the spine, whose horizontal tracks the signal nets fill, and
-detour over the tile rows at three to four times their half-perimeter, so the ready bits are
-clocked about 210 ps late. The routed ECO on run 18b repaired setup to -31.3 ps, which its hold repair
-(to +20.0 ps) took back to -62.1 ps, on its own estimates before its route; that route had not
-finished at this commit.
+the committed scripts, on a new machine as before (tile run 9, which repeats tile run 8 and its
+ECO, "tile ECO 4", to the last digit), it gives **SIGNOFF PASS dq_tile** in a whole `signoff run`
+(27 checks, recorded in runs/signoff.csv with the installed sign-off tool's power figure). The top
+is not. Its input stage changed after top run 11 (commit 57abbf3): every transferred group now
+passes the skid buffer, which took the rename inputs out of S1's cycle and makes the ready latency
+7 cycles in every case. The changed top's only signed-off routed database so far is top run 18b,
+before any ECO: **SIGNOFF FAIL**, 24 checks pass (drc, lvs, routing, ir, rtl, bench, mutants among
+them), setup misses by 278.4 ps and hold by 125.1 ps, slew is over its limit at 485 pins and port
+skew at 42 registers (runs/moosomin_dq_run19.rst). Most of that setup miss is the register tree:
+the global router tears its upper nets up in its later rounds and reroutes them around the spine,
+at three to four times their half-perimeter, so the ready bits were clocked about 210 ps late.
+The top flow now routes the tree's non-leaf nets alone first and keeps those guides, and gives
+M4 and M6 more of their tracks (top runs 20 and 21, runs/moosomin_dq_run20.rst and
+runs/moosomin_dq_run21.rst): on the global routes of top run 21b setup is -81.2 ps unrepaired,
+against -272.5 ps for run 18b, and the global route converges in 11 rounds. Run 21b's detailed
+route was at 43 violations after 15 iterations, still converging slowly in one spot of the spine,
+at this commit; its ECO and sign-off have not run.
 
 ![Routed top (top run 18b, no ECO): M7 north over the tiles, M6 along the strips and the spine](runs/moosomin_dq_routed.png)
 
@@ -37,7 +40,7 @@ the flow of commit 17c050f, and its sign-off read the RTL and bench of commit 57
 the RTL of commit 57abbf3, and top run 14 those of commit e0f3418 on the same RTL (runs 12a, 13, 14b and
 15 to 16 were trials on copies of these scripts, runs/moosomin_dq_run14.rst). Top runs 17 and 18a
 ran copies of the scripts that commit 968d364 put in the flow (pin map, ready bits), and runs 18
-and 18b those of commit 968d364 itself, on the same RTL; run 18b's detailed route and its whole `signoff run` (before any ECO) ran the files of commit a71256c, to which commit 221d200 adds only an option of the global route that is off by default. Top runs 19a to 19c ran that global route with the option set. "Flat 4" is the flat timing script on top run 11 with tile ECO 4. "Top ECO 2" is the second ECO round on top run 8, made before the RTL change, "flat 3"
+and 18b those of commit 968d364 itself, on the same RTL; run 18b's detailed route and its whole `signoff run` (before any ECO) ran the files of commit a71256c, to which commit 221d200 adds only an option of the global route that is off by default. Top runs 19a to 19c ran that global route with the option set. Tile run 9 ran the files of commit ede04e7; top run 20 ran copies of those scripts on early tile views, and top run 21 the files of commit 136a9d1 (run 21b with the M4 and M6 adjustments that are now grt.tcl's defaults, set then through an option since removed). "Flat 4" is the flat timing script on top run 11 with tile ECO 4. "Top ECO 2" is the second ECO round on top run 8, made before the RTL change, "flat 3"
 the flat timing script on top run 9 with the signed-off tile, "power 3" `make power-synth` on the
 synthesized netlists of top runs 11 and 12 (before and after the input stage's change), "power 2"
 the power script on the
@@ -46,8 +49,8 @@ RTL changes measured on the synthesized netlists.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Core clock 800 MHz, setup at SS with 5% OCV | slack not negative at sign-off | tile +13.8 ps; **top -278.4 ps** on the changed top (1,051 endpoints, no ECO, S1's ready bit 3 into S1's micro-op register, the ready bits clocked late); before the input stage's change -84.4 ps (run 11, 38 endpoints, no ECO); flat -296.6 ps on run 11 with the flow's extraction | tile ECO 4, top runs 18b and 11, flat 4 |
-| Hold | slack not negative | tile +9.8 ps; **top -125.1 ps** on the changed top (func, SS, 179 endpoints, the skid buffer into S1's scan inputs; -102.3 ps at FF) and **-112.4 ps** in shift mode at FF, no ECO; run 11 -2.8 ps (func, FF) and -58.3 ps (shift, SS); flat on run 11 **-22.4 ps (FF)** | tile ECO 4, top runs 18b and 11, flat 4 |
+| Core clock 800 MHz, setup at SS with 5% OCV | slack not negative at sign-off | tile +13.8 ps; **top -278.4 ps** on the changed top (1,051 endpoints, no ECO, S1's ready bit 3 into S1's micro-op register, the ready bits clocked late); top run 21b, the tree routed first, -81.2 ps on its global routes, unrepaired (flow's estimate, 118 endpoints, not signed off); before the input stage's change -84.4 ps (run 11, 38 endpoints, no ECO); flat -296.6 ps on run 11 with the flow's extraction | tile ECO 4 and tile run 9, top runs 18b, 21b and 11, flat 4 |
+| Hold | slack not negative | tile +9.8 ps; **top -125.1 ps** on the changed top (func, SS, 179 endpoints, the skid buffer into S1's scan inputs; -102.3 ps at FF) and **-112.4 ps** in shift mode at FF, no ECO; top run 21b -6.8 ps at FF on its global routes, unrepaired (flow's estimate); run 11 -2.8 ps (func, FF) and -58.3 ps (shift, SS); flat on run 11 **-22.4 ps (FF)** | tile ECO 4 and tile run 9, top runs 18b, 21b and 11, flat 4 |
 | Micro-ops accepted per cycle | 4 | 4.0 (`accept_rate`) | bench, `workload` |
 | Drained per tile per cycle | 2 | 2.0 (`drain_rate_per_tile`) | bench, `drain_burst` |
 | Ready micro-op, port to drain | at most 8 cycles | 7 in every case (`ready_latency_cycles`; 6 with an open block gate before commit 57abbf3) | bench, `latency` |
@@ -56,7 +59,7 @@ RTL changes measured on the synthesized netlists.
 | Tile outline (`die_area_um2` goal) | 67.392 x 58.590 um for 62% utilization, at most 3,949.0 um2 | 67.392 x 58.590 um, 3,948.5 um2 | tile 7 |
 | Top outline (`die_area_um2` goal) | 295.056 x 147.150 um, channels of at most 10 um, at most 43,418.0 um2 | 295.056 x 147.150 um (2.01:1), 43,417.5 um2 | top 6 |
 | SLVT share | at most 35% of cells | tile 7.0% of 19,069, top 24.5% of 24,886 (floorplan check on the routed databases) | tile ECO 4, top run 9 |
-| Routing | no overflow, no violation | tile 0 and 0 (7,207 nets rerouted, seven iterations); top 0 overflow, 0 violations after 14 iterations (run 11) and after 13 iterations (run 18b, the changed top); **top run 12 stopped at the global route with 134 overflow**; top run 14 (west channel blocked beside the tile rows) 0 overflow after 23 iterations; top run 17 (pins held, ready bits fixed) 0 overflow after 28 iterations, which run 18b repeats and detail-routes | tile ECO 4, top runs 11, 12, 14, 17 and 18b |
+| Routing | no overflow, no violation | tile 0 and 0 (7,207 nets rerouted, seven iterations); top 0 overflow, 0 violations after 14 iterations (run 11) and after 13 iterations (run 18b, the changed top); **top run 12 stopped at the global route with 134 overflow**; top run 14 (west channel blocked beside the tile rows) 0 overflow after 23 iterations; top run 17 (pins held, ready bits fixed) 0 overflow after 28 iterations, which run 18b repeats and detail-routes; on this machine's router the same tree no longer converges with those settings (top run 21a), and with M4 and M6 given more tracks it converges after 11 rounds (top run 21b), whose detailed route stood at 43 violations after 15 iterations at this commit | tile ECO 4 and tile run 9, top runs 11, 12, 14, 17, 18b, 21a and 21b |
 | Idle power | at most 18% of full load | 14.7% (routed netlists); 12.6% (synthesized, with and without the input stage's change) | power 2, power 3 |
 | Two clusters at full rate | at most 40% of full load | **70.0%, missed** (routed netlists); 69.2 to 72.5% in three attempts, 68.6% with the input stage's change (synthesized); 48.0% would remain with no rate-proportional energy at all | power 2, power attempts, power 3 |
 | Static IR drop at 1.25x full load | at most 3% per rail (0.8% tile, 1.6% top) | tile 0.18% VDD, 0.16% VSS; top 0.58% VDD, 0.74% VSS (`make ir-map`), maps in runs/ | tile ECO 4, top run 11 |
@@ -64,29 +67,31 @@ RTL changes measured on the synthesized netlists.
 | Coverage | 90% of lines and branches | top 100% of lines, 98.0% of branches; tile instance 98.5% and 91.5% with the test clock arm excluded | top 8, tile 7 |
 | Clocks | skew and port skew from sign-off | tile passes; **top port skew 135.0 ps** against 62.5 at 42 of 609 port registers at SS (`u_crossbar.s2_ready[7]` late), no ECO; run 11 94.9 ps at 20 of 900 | tile ECO 4, top runs 18b and 11 |
 | Cells | planned 23,000 a tile, 15,000 top, 199,000 placed | 15,402 a tile and 21,479 top at placement (taps included), 144,695 in all; after routing and the ECOs 19,069 a tile and 24,886 top, 177,438 in all | tile 7, top run 9, tile ECO 4 |
-| Sign-off | SIGNOFF PASS at both levels | **tile: SIGNOFF PASS** (27 checks, recorded; 28 on the changed RTL); **top: SIGNOFF FAIL** on the changed top with no ECO, 24 checks pass (drc, lvs, rtl, routing, crossings, ir and mutants among them) and `equiv` and `gatesim` pass when run again on the current synthesized netlist; slack, clocks and electrical open, `record` off the recorded run 9 (not recorded) | tile ECO 4, top run 18b |
+| Sign-off | SIGNOFF PASS at both levels | **tile: SIGNOFF PASS** (27 checks, recorded again on tile run 9 with the installed tool's power figure, 2.311 mW against 2.387 mW); **top: SIGNOFF FAIL** on the changed top with no ECO, 24 checks pass (drc, lvs, rtl, routing, crossings, ir and mutants among them) and `equiv` and `gatesim` pass when run again on the current synthesized netlist; slack, clocks and electrical open, `record` off the recorded run 9 (not recorded) | tile run 9, top run 18b |
 
 ## Open
 
 - **Top setup: -278.4 ps at SS** on the changed top (top run 18b, routed, no ECO; 1,051
-  endpoints). The worst path runs from S1's ready bit 3 to S1's micro-op register 257: the ready
-  bit's clock arrives about 210 ps later than after the tree step, because the register tree's
-  upper nets (the root's buffer to the block gate, the block gate's first levels) cross the spine,
-  whose horizontal tracks the signal nets fill, and the global router sends them north over the
-  tile rows at three to four times their half-perimeter (runs/moosomin_dq_run19.rst). The rest is
-  unrepaired wire (the ready bit drives 34.8 fF at 455 ps of slew), which the ECO repairs. Confining
-  the tree's nets to M5 to M7 or M6 to M7 kept the global route from converging (top runs 19a and
-  19b), and M4 to M7 is the platform's range already (19c). Next: route the tree's upper nets
-  before the signal nets, or place the root's buffer, the block gate and the tree's first levels
-  where a straight route through the spine exists, and read the clock arrivals on the global
-  routes before a detailed route. The ECO on run 18b (`make moosomin_dq-eco
-  moosomin_dq_routed=run18b`) repaired setup to -31.3 ps on its own estimates, and its hold
-  repair then took setup back to -62.1 ps: hold buffers on setup-critical paths. Its route of
-  15,752 nets had not finished at this commit, so no repaired top has been signed off. The path to
-  this point (top runs 12 to 18b: the west channel's vertical tracks, blockages beside the tile
-  rows, the pin map and the ready bits fixed beside the look-ups) is in
-  runs/moosomin_dq_run12.rst and runs/moosomin_dq_run14.rst. Before the input stage's change, top
-  run 11 missed by 84.4 ps with no ECO.
+  endpoints), the latest sign-off figure. The worst path runs from S1's ready bit 3 to S1's
+  micro-op register 257: the ready bit's clock arrived about 210 ps later than after the tree step,
+  because the global router's later rounds tear the register tree's upper nets up with the signal
+  nets and reroute them over the tile rows at three to four times their half-perimeter
+  (runs/moosomin_dq_run19.rst). That happens with room to spare too (top run 20e: no overflow,
+  and the ready bits still clocked 300 ps late). The flow now routes the tree's 62 non-leaf nets
+  alone on the tree database and keeps those guides in place of the full route's
+  (`TOP_CLOCK_FIRST`, flow/moosomin_dq/grt.tcl and grt_post.tcl), and gives M4 and M6 more of
+  their tracks, without which this machine's router no longer converged on the tree (top run
+  21a). On the global routes of top run 21b setup is -81.2 ps unrepaired (118 endpoints, S1's and
+  S2's ready bits, the skid buffer and S1's micro-op register), against -272.5 ps for run 18b. The
+  global router never sees the tree's guides with the signal nets', and the detailed route of run
+  21b converged slowly around x = 105 to 125 um in the spine, where the trees' first buffers
+  stand (43 violations after 15 iterations, still running at this commit); its ECO and sign-off
+  have not run. The ECO now keeps its blind hold buffers off endpoints within 25 ps of setup
+  (on run 18b's ECO they took setup from -31.3 to -62.1 ps) and drops the clock nets' spacing
+  rule before its incremental route, whose restarts (GRT-0273) kept run 18b's ECO from finishing;
+  neither has run on a routed top yet. The path to this point is in runs/moosomin_dq_run12.rst,
+  runs/moosomin_dq_run14.rst, runs/moosomin_dq_run19.rst to runs/moosomin_dq_run21.rst. Before
+  the input stage's change, top run 11 missed by 84.4 ps with no ECO.
 - **Top hold: -125.1 ps at SS** (179 endpoints, the skid buffer into S1's scan inputs), -102.3 ps
   at FF and -112.4 ps in shift mode at FF on top run 18b with no ECO; the ECO's repair read
   +20.0 ps before its route.
@@ -112,7 +117,10 @@ RTL changes measured on the synthesized netlists.
   setup 8.5 ps below and hold 2.2 ps above sign-off after the route (tile ECO 4); the top's
   correlation has not been measured, since run 9 had no ECO.
 - `make signoff` has not yet run from a clean checkout as one command. Its tile half ran as
-  separate targets (tile run 8 and tile ECO 4). On top run 11, flat timing, the top's scan shift
+  separate targets (tile run 8 and tile ECO 4, and again tile run 9). In tile run 9 the installed
+  openroad ended with signal 11 as it exited after the ECO script had written both of its results;
+  the ECO step now stands in that case only when the script printed its last line (`eco: done`),
+  and the cause inside openroad was not traced. On top run 11, flat timing, the top's scan shift
   (8 chains passed) and the IR maps ran; power of the routed netlists and the hand-off need a
   top ECO database, which no top has on this machine.
 - The router cut two tile nets and 24 top nets inside their own pins, which made the ECO's
