@@ -95,9 +95,11 @@ What followed
 -------------
 
 The tree's own route (``TOP_CLOCK_FIRST``, ``grt.tcl`` and ``grt_post.tcl``) became the top flow's
-default, and top run 21 runs it on the committed flow with tile run 9's ECO views. Trial 20e's
-adjustments were not taken into the flow: they leave the detailed router less room, and the
-committed flow's route had converged on the ECO views before (top run 17).
+default, and top run 21 ran it on the committed flow with tile run 9's ECO views. Trial 20e's
+adjustments were at first left out of the flow, since they leave the detailed router less room
+and the committed flow's route had converged on the ECO views before (top run 17). On this
+machine's router it no longer did (top run 21a), and with trial 20e's adjustments it did (top run
+21b), so they became the defaults too (``moosomin_dq_run21.rst``).
 
 Not run or not checked
 ----------------------

@@ -53,7 +53,8 @@ Run 21b's global route was detail-routed at 12 threads (``make moosomin_dq-final
    violations after iteration  1: 22,435   2: 8,170   3: 7,931   4: 1,840   5: 972   6: 650
                                7: 462
                                8: 380   9: 299   10: 289   11: 169   12: 103   13: 48
-                              14: 45   15: 43
+                              14: 45   15: 43   16: 23   17: 15   18: 15   19: 15   20: 3
+                              21: 3    22: 0
 
 Run 18b's route had converged after 13 iterations (6,500, 6,148 and 795 after the first three).
 Here the first iterations left three times as many violations, and from the tenth iteration on
@@ -61,15 +62,69 @@ they stood in one spot: at iteration 10, 153 of 169 lay at x = 105 to 125 um, y 
 the spine, most on M2 to M4 (end-of-line keep-out, shorts and spacing), between signal nets. The
 first buffers of the free and the gated trees stand there (``clkbuf_1_0_0_clk_regs`` at x = 108
 um, ``clkbuf_1_0_0_block_clk`` at 98 um), and the tree's straight guides now pass through it on
-M4 and M6. Iterations 14 and 15 took 10 to 15 minutes each. The route was still running when this
-record was written, 1 h 45 min in.
+M4 and M6. Iterations 14 and 15 took 10 to 15 minutes each. The route ended with no violation
+after 22 iterations, in 1 h 58 min (460,327 um of wire), and the finish stages followed. The flow's
+report on the routed database (its own extraction, no ECO)::
+
+   slow: setup WNS -76.5 ps, TNS -6624.1 ps, hold WNS 8.3 ps
+   fast: setup WNS 161.5 ps, hold WNS -6.5 ps, TNS -36.2 ps
+   setup violations 299, hold violations 12
+     u_steering.s1_ready           8 endpoints, worst -76.5 ps
+     u_input_stage.skid_uop      212 endpoints, worst -74.8 ps
+     u_crossbar.s2_ready           6 endpoints, worst -66.8 ps
+     u_steering.s1_uop            70 endpoints, worst -48.5 ps
+   core registers: 1867, clock arrival 456.2 to 567.2 ps, mean 515.2 ps
+   tile clock pins: 187.5 to 192.5 ps
+
+The core registers are clocked as the tree step estimated (459.7 to 555.7 ps, mean 509.9 ps).
+
+Sign-off before any ECO
+-----------------------
+
+The whole ``signoff run`` on run 21b's finished database (``-D variant=run21b -D tile=eco``, 8
+threads, 22 minutes)::
+
+   PASS  lock, design, placement, grid, size, structure, equiv, crossings, macros, bench,
+         parasitics, corners, lvs, rtl, routing, coverage, power, ir, gatesim, exceptions,
+         constrained, sdc, drc, mutants, levels, goals (26)
+   OPEN  slack        setup/func/SS: -0.058936 ns, rename_scoreboard[252] to
+                      u_steering.s1_ready[5]; 191 of 5244 endpoints miss
+                      hold/func/FF: -0.006421 ns, u_input_stage.skid_uop[147] to
+                      u_steering.s1_uop[146]/SI; 10 of 5191 endpoints miss
+                      hold/shift/SS: -0.048759 ns, scan_en to u_input_stage.skid_uop[488]/SE
+                      (36 endpoints); TT -0.050191 ns (56); FF -0.047069 ns (81)
+   OPEN  electrical   slew/func/SS: 160 pins over; worst _21549_/B2 0.5451 ns (at most 0.32)
+                      capacitance/func/SS: 1 pin over; _20233_/Y 47.32 fF (at most 46.08)
+   FAIL  clocks       13 of 14 items passed: every clock item passes, and the pending row
+                      moosomin_dq:clocks had nothing left to hold ("remove the row")
+   FAIL  record       setup, power (27.509 against 28.925 mW) and excepted endpoints off the
+                      recorded top run 9
+   SIGNOFF FAIL moosomin_dq (not signed off): 26 passed; failed: clocks, record;
+   open: slack, electrical
+
+Against run 18b's sign-off before its ECO: setup -278.4 to -58.9 ps (1,051 to 191 endpoints), hold
+-125.1 ps (SS) to -6.4 ps (FF), slew 485 to 160 pins, port skew 135 ps to passing. The pending row
+``moosomin_dq:clocks`` is removed.
+
+The ECO
+-------
+
+``make moosomin_dq-eco moosomin_dq_routed=run21b`` started after the route. Before any edit, on
+sign-off's extraction, the session read setup -61.90 ps and hold -6.42 ps, 3 ps from sign-off's
+setup. It split 5 clock loads, dropped the spacing rule of 37 nets, and repaired (352 setup
+endpoints, 1,125 and then 28 hold endpoints; 141 and 25 hold buffers) to, on its own estimates::
+
+   worst slack max 11.74
+   worst slack min 20.00
+
+No endpoint was left for the blind hold buffers in either mode (0 in round 0). Its route had not
+ended when this record was committed.
 
 Not run or not checked
 ----------------------
 
-- Run 21b's detailed route had not ended, so its ECO (``make moosomin_dq-eco
-  moosomin_dq_routed=run21b``, with the hold guard and the clock rules dropped) and its sign-off
-  have not run, and no figure of this run is on sign-off's extraction.
+- Run 21b's ECO did not finish its route before this record was committed, so no repaired top
+  was signed off.
 - Run 21a was stopped in its second round; whether it would have converged later is not known.
 - Whether the spot at x = 105 to 125 um comes from the tree's guides, from the M4 and M6
   adjustments, or from both was not separated.

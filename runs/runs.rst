@@ -769,12 +769,22 @@ over all layers. Area is the die. The records beside this table give the reports
      - moosomin_dq_run21.rst
    * - top 21b
      - top 21a's tree, M4 adjustment 0.15 and M6 0.0, tree routed first
-     - global route, converged after 11 rounds; detailed route at 43 violations after 15
-       iterations, still running
+     - global route, converged after 11 rounds
      - -81.2 (global routes, unrepaired)
      - -1,738.6
      - -6.8
      - 0
-     - 43 (router, unfinished)
+     - not run
+     - 295.056 x 147.150
+     - moosomin_dq_run21.rst
+   * - top 21b, routed
+     - top 21b's global route detail-routed at 12 threads (1 h 58 min), whole sign-off before any
+       ECO
+     - routed and finished, no ECO; ECO's route unfinished
+     - -58.94 on sign-off's extraction
+     - -3,661 (sign-off)
+     - -6.42 (FF); shift -50.19 (TT)
+     - 0
+     - 0 after 22 iterations (router and deck)
      - 295.056 x 147.150
      - moosomin_dq_run21.rst

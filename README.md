@@ -14,20 +14,20 @@ ECO, "tile ECO 4", to the last digit), it gives **SIGNOFF PASS dq_tile** in a wh
 (27 checks, recorded in runs/signoff.csv with the installed sign-off tool's power figure). The top
 is not. Its input stage changed after top run 11 (commit 57abbf3): every transferred group now
 passes the skid buffer, which took the rename inputs out of S1's cycle and makes the ready latency
-7 cycles in every case. The changed top's only signed-off routed database so far is top run 18b,
-before any ECO: **SIGNOFF FAIL**, 24 checks pass (drc, lvs, routing, ir, rtl, bench, mutants among
-them), setup misses by 278.4 ps and hold by 125.1 ps, slew is over its limit at 485 pins and port
-skew at 42 registers (runs/moosomin_dq_run19.rst). Most of that setup miss is the register tree:
-the global router tears its upper nets up in its later rounds and reroutes them around the spine,
-at three to four times their half-perimeter, so the ready bits were clocked about 210 ps late.
-The top flow now routes the tree's non-leaf nets alone first and keeps those guides, and gives
-M4 and M6 more of their tracks (top runs 20 and 21, runs/moosomin_dq_run20.rst and
-runs/moosomin_dq_run21.rst): on the global routes of top run 21b setup is -81.2 ps unrepaired,
-against -272.5 ps for run 18b, and the global route converges in 11 rounds. Run 21b's detailed
-route was at 43 violations after 15 iterations, still converging slowly in one spot of the spine,
-at this commit; its ECO and sign-off have not run.
+7 cycles in every case. Its latest routed database is top run 21b, made by the flow as now committed, with
+two changes that took the register tree's detour away: the tree's non-leaf nets are routed alone
+first and keep those guides, and M4 and M6 give the global route more of their tracks
+(runs/moosomin_dq_run20.rst and runs/moosomin_dq_run21.rst). Before any ECO, its whole `signoff
+run` gives **SIGNOFF FAIL** with 26 checks passing (drc, lvs, routing, ir, equiv, gatesim, rtl
+and mutants among them): setup misses by 58.9 ps (191 endpoints), functional hold by 6.4 ps and
+shift-mode hold by 50.2 ps, slew is over its limit at 160 pins, `clocks` failed only because every
+clock item passed and its pending row had nothing left to hold (the row is now removed), and
+`record` because the recorded top is run 9. Top run 18b, whose tree the global router had rerouted around the spine,
+missed setup by 278.4 ps. Run 21b's ECO, which repairs on sign-off's extraction, read +11.7 ps of
+setup and +20.0 ps of hold after its repair, on its own estimates; its route had not finished at
+this commit.
 
-![Routed top (top run 18b, no ECO): M7 north over the tiles, M6 along the strips and the spine](runs/moosomin_dq_routed.png)
+![Routed top (top run 21b, no ECO): M7 north over the tiles, M6 along the strips and the spine](runs/moosomin_dq_routed.png)
 
 ## Targets and results
 
@@ -49,8 +49,8 @@ RTL changes measured on the synthesized netlists.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Core clock 800 MHz, setup at SS with 5% OCV | slack not negative at sign-off | tile +13.8 ps; **top -278.4 ps** on the changed top (1,051 endpoints, no ECO, S1's ready bit 3 into S1's micro-op register, the ready bits clocked late); top run 21b, the tree routed first, -81.2 ps on its global routes, unrepaired (flow's estimate, 118 endpoints, not signed off); before the input stage's change -84.4 ps (run 11, 38 endpoints, no ECO); flat -296.6 ps on run 11 with the flow's extraction | tile ECO 4 and tile run 9, top runs 18b, 21b and 11, flat 4 |
-| Hold | slack not negative | tile +9.8 ps; **top -125.1 ps** on the changed top (func, SS, 179 endpoints, the skid buffer into S1's scan inputs; -102.3 ps at FF) and **-112.4 ps** in shift mode at FF, no ECO; top run 21b -6.8 ps at FF on its global routes, unrepaired (flow's estimate); run 11 -2.8 ps (func, FF) and -58.3 ps (shift, SS); flat on run 11 **-22.4 ps (FF)** | tile ECO 4 and tile run 9, top runs 18b, 21b and 11, flat 4 |
+| Core clock 800 MHz, setup at SS with 5% OCV | slack not negative at sign-off | tile +13.8 ps; **top -58.9 ps** on run 21b, the tree routed first (191 endpoints, the rename scoreboard's look-ups into S1's ready bits, routed, no ECO; its ECO read +11.7 ps on its own estimates before its route); -278.4 ps on run 18b (1,051 endpoints, no ECO, S1's ready bits clocked late by the tree's detour); before the input stage's change -84.4 ps (run 11, 38 endpoints, no ECO); flat -296.6 ps on run 11 with the flow's extraction | tile ECO 4 and tile run 9, top runs 18b, 21b and 11, flat 4 |
+| Hold | slack not negative | tile +9.8 ps; **top -6.4 ps** on run 21b (func, FF, 10 endpoints, the skid buffer into S1's scan inputs) and **-50.2 ps** in shift mode at TT (scan_en into the skid buffer's SE pins), no ECO; run 18b -125.1 ps (func, SS) and -112.4 ps (shift, FF), no ECO; run 11 -2.8 ps (func, FF) and -58.3 ps (shift, SS); flat on run 11 **-22.4 ps (FF)** | tile ECO 4 and tile run 9, top runs 18b, 21b and 11, flat 4 |
 | Micro-ops accepted per cycle | 4 | 4.0 (`accept_rate`) | bench, `workload` |
 | Drained per tile per cycle | 2 | 2.0 (`drain_rate_per_tile`) | bench, `drain_burst` |
 | Ready micro-op, port to drain | at most 8 cycles | 7 in every case (`ready_latency_cycles`; 6 with an open block gate before commit 57abbf3) | bench, `latency` |
@@ -59,53 +59,50 @@ RTL changes measured on the synthesized netlists.
 | Tile outline (`die_area_um2` goal) | 67.392 x 58.590 um for 62% utilization, at most 3,949.0 um2 | 67.392 x 58.590 um, 3,948.5 um2 | tile 7 |
 | Top outline (`die_area_um2` goal) | 295.056 x 147.150 um, channels of at most 10 um, at most 43,418.0 um2 | 295.056 x 147.150 um (2.01:1), 43,417.5 um2 | top 6 |
 | SLVT share | at most 35% of cells | tile 7.0% of 19,069, top 24.5% of 24,886 (floorplan check on the routed databases) | tile ECO 4, top run 9 |
-| Routing | no overflow, no violation | tile 0 and 0 (7,207 nets rerouted, seven iterations); top 0 overflow, 0 violations after 14 iterations (run 11) and after 13 iterations (run 18b, the changed top); **top run 12 stopped at the global route with 134 overflow**; top run 14 (west channel blocked beside the tile rows) 0 overflow after 23 iterations; top run 17 (pins held, ready bits fixed) 0 overflow after 28 iterations, which run 18b repeats and detail-routes; on this machine's router the same tree no longer converges with those settings (top run 21a), and with M4 and M6 given more tracks it converges after 11 rounds (top run 21b), whose detailed route stood at 43 violations after 15 iterations at this commit | tile ECO 4 and tile run 9, top runs 11, 12, 14, 17, 18b, 21a and 21b |
+| Routing | no overflow, no violation | tile 0 and 0 (7,207 nets rerouted, seven iterations); top 0 overflow, 0 violations after 14 iterations (run 11) and after 13 iterations (run 18b, the changed top); **top run 12 stopped at the global route with 134 overflow**; top run 14 (west channel blocked beside the tile rows) 0 overflow after 23 iterations; top run 17 (pins held, ready bits fixed) 0 overflow after 28 iterations, which run 18b repeats and detail-routes; on this machine's router the same tree no longer converges with those settings (top run 21a), and with M4 and M6 given more tracks it converges after 11 rounds (top run 21b), and detail-routes with no violation after 22 iterations | tile ECO 4 and tile run 9, top runs 11, 12, 14, 17, 18b, 21a and 21b |
 | Idle power | at most 18% of full load | 14.7% (routed netlists); 12.6% (synthesized, with and without the input stage's change) | power 2, power 3 |
 | Two clusters at full rate | at most 40% of full load | **70.0%, missed** (routed netlists); 69.2 to 72.5% in three attempts, 68.6% with the input stage's change (synthesized); 48.0% would remain with no rate-proportional energy at all | power 2, power attempts, power 3 |
 | Static IR drop at 1.25x full load | at most 3% per rail (0.8% tile, 1.6% top) | tile 0.18% VDD, 0.16% VSS; top 0.58% VDD, 0.74% VSS (`make ir-map`), maps in runs/ | tile ECO 4, top run 11 |
 | Mutants | 26 of 30, and 14 of 20 in control logic | top draw 29 of 30 and 16 of 20; tile draw 30 of 30 and 15 of 20 with the tile's own bench, 29 and 14 without it (a release counts only the latter) | top 8, tile ECO, tile bench |
 | Coverage | 90% of lines and branches | top 100% of lines, 98.0% of branches; tile instance 98.5% and 91.5% with the test clock arm excluded | top 8, tile 7 |
-| Clocks | skew and port skew from sign-off | tile passes; **top port skew 135.0 ps** against 62.5 at 42 of 609 port registers at SS (`u_crossbar.s2_ready[7]` late), no ECO; run 11 94.9 ps at 20 of 900 | tile ECO 4, top runs 18b and 11 |
+| Clocks | skew and port skew from sign-off | tile passes; top passes on run 21b (no ECO), the tree routed first; run 18b had port skew 135.0 ps against 62.5 at 42 of 609 port registers at SS | tile ECO 4, top runs 21b and 18b |
 | Cells | planned 23,000 a tile, 15,000 top, 199,000 placed | 15,402 a tile and 21,479 top at placement (taps included), 144,695 in all; after routing and the ECOs 19,069 a tile and 24,886 top, 177,438 in all | tile 7, top run 9, tile ECO 4 |
-| Sign-off | SIGNOFF PASS at both levels | **tile: SIGNOFF PASS** (27 checks, recorded again on tile run 9 with the installed tool's power figure, 2.311 mW against 2.387 mW); **top: SIGNOFF FAIL** on the changed top with no ECO, 24 checks pass (drc, lvs, rtl, routing, crossings, ir and mutants among them) and `equiv` and `gatesim` pass when run again on the current synthesized netlist; slack, clocks and electrical open, `record` off the recorded run 9 (not recorded) | tile run 9, top run 18b |
+| Sign-off | SIGNOFF PASS at both levels | **tile: SIGNOFF PASS** (27 checks, recorded again on tile run 9 with the installed tool's power figure, 2.311 mW against 2.387 mW); **top: SIGNOFF FAIL** on run 21b with no ECO, 26 checks pass (drc, lvs, rtl, routing, crossings, ir, equiv, gatesim and mutants among them); slack and electrical open, `clocks` failed only on its stale pending row (now removed), `record` off the recorded run 9 (not recorded) | tile run 9, top run 21b |
 
 ## Open
 
-- **Top setup: -278.4 ps at SS** on the changed top (top run 18b, routed, no ECO; 1,051
-  endpoints), the latest sign-off figure. The worst path runs from S1's ready bit 3 to S1's
-  micro-op register 257: the ready bit's clock arrived about 210 ps later than after the tree step,
-  because the global router's later rounds tear the register tree's upper nets up with the signal
-  nets and reroute them over the tile rows at three to four times their half-perimeter
-  (runs/moosomin_dq_run19.rst). That happens with room to spare too (top run 20e: no overflow,
-  and the ready bits still clocked 300 ps late). The flow now routes the tree's 62 non-leaf nets
-  alone on the tree database and keeps those guides in place of the full route's
-  (`TOP_CLOCK_FIRST`, flow/moosomin_dq/grt.tcl and grt_post.tcl), and gives M4 and M6 more of
-  their tracks, without which this machine's router no longer converged on the tree (top run
-  21a). On the global routes of top run 21b setup is -81.2 ps unrepaired (118 endpoints, S1's and
-  S2's ready bits, the skid buffer and S1's micro-op register), against -272.5 ps for run 18b. The
-  global router never sees the tree's guides with the signal nets', and the detailed route of run
-  21b converged slowly around x = 105 to 125 um in the spine, where the trees' first buffers
-  stand (43 violations after 15 iterations, still running at this commit); its ECO and sign-off
-  have not run. The ECO now keeps its blind hold buffers off endpoints within 25 ps of setup
-  (on run 18b's ECO they took setup from -31.3 to -62.1 ps) and drops the clock nets' spacing
-  rule before its incremental route, whose restarts (GRT-0273) kept run 18b's ECO from finishing;
-  neither has run on a routed top yet. The path to this point is in runs/moosomin_dq_run12.rst,
-  runs/moosomin_dq_run14.rst, runs/moosomin_dq_run19.rst to runs/moosomin_dq_run21.rst. Before
-  the input stage's change, top run 11 missed by 84.4 ps with no ECO.
-- **Top hold: -125.1 ps at SS** (179 endpoints, the skid buffer into S1's scan inputs), -102.3 ps
-  at FF and -112.4 ps in shift mode at FF on top run 18b with no ECO; the ECO's repair read
-  +20.0 ps before its route.
-- **Top slew, capacitance and clocks** (top run 18b, no ECO): slew over 0.32 ns at 485 pins at SS
-  (0.678 ns at worst), capacitance over 46.08 fF at 10 pins, port skew 135.0 ps against 62.5 at 42
-  of 609 port registers at SS. The ECO found 474 slew violations and repaired them on its
-  estimates; its result has not been signed off.
-- **Top run 18b's sign-off** (not recorded, no ECO) failed `equiv` and `gatesim` in the whole run
-  because the sign-off configuration takes the synthesized netlist from the flow's `base` variant,
-  which on this machine still held run 11's netlist from before the input stage's change. With
-  `base` synthesized again from the committed files (identical to run 17's netlist), both ran
-  again on run 18b with `--only equiv,gatesim` and passed (6 of 6 and 24 of 24 items). `record`
-  fails because runs/signoff.csv records top run 9, not this run. `make signoff` synthesizes
-  `base` itself, so its run does not meet the stale netlist.
+- **Top setup: -58.9 ps at SS** on top run 21b (routed, no ECO; 191 endpoints, the rename
+  scoreboard's look-ups into S1's ready bits), the latest sign-off figure. Top run 18b missed by
+  278.4 ps: its ready bits were clocked about 210 ps late, because the global router's later
+  rounds tear the register tree's upper nets up with the signal nets and reroute them over the
+  tile rows at three to four times their half-perimeter (runs/moosomin_dq_run19.rst), with room
+  to spare too (top run 20e). The flow now routes the tree's 62 non-leaf nets alone on the tree
+  database and keeps those guides in place of the full route's (`TOP_CLOCK_FIRST`,
+  flow/moosomin_dq/grt.tcl and grt_post.tcl), and gives M4 and M6 more of their tracks, without
+  which this machine's router no longer converged on the tree (top run 21a). Run 21b's core
+  registers are clocked as the tree step estimated (mean 515.2 ps routed against 509.9 ps), and
+  sign-off's clock checks (skew, port skew) pass on it. The global router never sees the tree's
+  guides with the signal nets', and the detailed route needed 22 iterations (1 h 58 min, against
+  13 for run 18b), most of the late ones in one spot of the spine at x = 105 to 125 um, where the
+  trees' first buffers stand. The rest of the setup miss is unrepaired wire, which the flow leaves
+  to the routed ECO: run 21b's ECO read +11.7 ps of setup after its repair on sign-off's
+  extraction and its own estimates, with its blind hold buffers kept off endpoints within 25 ps of
+  setup and the clock nets' spacing rule dropped before its incremental route; that route had not
+  finished at this commit, so no repaired top has been signed off. The path here is in
+  runs/moosomin_dq_run12.rst, runs/moosomin_dq_run14.rst and runs/moosomin_dq_run19.rst to
+  runs/moosomin_dq_run21.rst. Before the input stage's change, top run 11 missed by 84.4 ps.
+- **Top hold: -6.4 ps at FF** (10 endpoints, the skid buffer into S1's scan inputs) and **-50.2
+  ps in shift mode at TT** (-48.8 ps at SS; scan_en into the skid buffer's SE pins) on top run 21b
+  with no ECO; the ECO repaired hold in both modes on its own estimates (+20.0 ps in the
+  functional mode). Run 18b missed by 125.1 ps.
+- **Top slew and capacitance** (top run 21b, no ECO): slew over 0.32 ns at 160 pins at SS (0.545
+  ns at worst, _21549_/B2), capacitance over 46.08 fF at one pin (47.32 fF); the flow leaves this
+  repair to the ECO, whose result has not been signed off. Run 18b had 485 and 10.
+- `record` fails on run 21b because runs/signoff.csv records top run 9; no top since has been
+  recorded, since none is signed off.
+- Top run 18b's whole sign-off had failed `equiv` and `gatesim` against a stale synthesized
+  netlist of the `base` variant (top run 11's); with `base` synthesized again both passed, and on
+  run 21b, whose build synthesized `base` itself, both pass in the whole run.
 - **Two-cluster power is 70.0% of full load** against 40% (power 2). The energy per accepted
   micro-op by unit (runs/power_breakdown.rst) shows that with no rate-proportional energy at all
   the ratio would still be 48.0%: the top's idle power and the six disabled tiles weigh against a
@@ -114,8 +111,10 @@ RTL changes measured on the synthesized netlists.
   multiplexers qualified by the write, saves 10% at every load but is not in the RTL, and tile
   run 8 was built without it; the others were taken out. Idle power (14.7%) meets its target.
 - The ECO sessions now repair against sign-off's own extraction. On the tile the session read
-  setup 8.5 ps below and hold 2.2 ps above sign-off after the route (tile ECO 4); the top's
-  correlation has not been measured, since run 9 had no ECO.
+  setup 8.5 ps below and hold 2.2 ps above sign-off after the route (tile ECO 4). On top run 21b,
+  before any edit, the ECO session read setup -61.9 ps and hold -6.42 ps on sign-off's extraction,
+  where sign-off read -58.9 ps and -6.42 ps (FF): 3 ps apart in setup. The correlation after an
+  ECO's route has not been measured on the top.
 - `make signoff` has not yet run from a clean checkout as one command. Its tile half ran as
   separate targets (tile run 8 and tile ECO 4, and again tile run 9). In tile run 9 the installed
   openroad ended with signal 11 as it exited after the ECO script had written both of its results;
