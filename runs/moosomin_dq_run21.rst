@@ -117,8 +117,15 @@ endpoints, 1,125 and then 28 hold endpoints; 141 and 25 hold buffers) to, on its
    worst slack max 11.74
    worst slack min 20.00
 
-No endpoint was left for the blind hold buffers in either mode (0 in round 0). Its route had not
-ended when this record was committed.
+No endpoint was left for the blind hold buffers in either mode (0 in round 0). It held 23,545
+unchanged cells in place and unrouted 11,781 nets. Its incremental global route ended without a
+restart (no GRT-0273), and its detailed route went::
+
+   violations after iteration  1: 27,832   2: 5,273   3: 3,934   4: 778   5: 324   6: 200
+                               7: 124     8: 82
+
+and was in its ninth iteration, about 35 minutes in, when this record was committed and the
+session ended; the run stops with it.
 
 Not run or not checked
 ----------------------
