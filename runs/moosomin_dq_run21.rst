@@ -119,19 +119,104 @@ endpoints, 1,125 and then 28 hold endpoints; 141 and 25 hold buffers) to, on its
 
 No endpoint was left for the blind hold buffers in either mode (0 in round 0). It held 23,545
 unchanged cells in place and unrouted 11,781 nets. Its incremental global route ended without a
-restart (no GRT-0273), and its detailed route went::
+restart (no GRT-0273). The session that was running when the last record was committed stopped
+with it; the ECO ran again from its start, repeated the same repair to the digit, and its
+detailed route (12 threads, 1 h 44 min) went::
 
    violations after iteration  1: 27,832   2: 5,273   3: 3,934   4: 778   5: 324   6: 200
-                               7: 124     8: 82
+                               7: 124     8: 82      9: 64    10: 64   11: 56   12: 55
+                              13: 55     14: 14     15: 10   16: 5    17: 3    18: 3
+                              19: 1      20: 1      21: 1    22: 0
 
-and was in its ninth iteration, about 35 minutes in, when this record was committed and the
-session ended; the run stops with it.
+From iteration 9 on, the remaining violations were mostly shorts and end-of-line spacing on M2 and
+M3, and each iteration's CPU time equalled its elapsed time (one worker busy), 5 to 24 minutes
+each. Where they stood was not written out.
+
+Sign-off of the first ECO round
+-------------------------------
+
+The whole ``signoff run`` on the ECO's database (variant ``eco``, tile ``eco``, 12 threads, 15
+minutes)::
+
+   PASS  27 checks, among them drc, lvs, routing, equiv, gatesim, clocks, ir, mutants
+   OPEN  slack        setup/func/SS: -0.11962 ns, rename_scoreboard[142] to
+                      u_crossbar.s2_ready[0]; 40 of 5244 endpoints miss
+                      hold/func at SS, TT and FF: pass
+                      hold/shift/SS: -0.058127 ns, scan_en to u_input_stage.skid_uop[488]/SE
+                      (41 endpoints); TT -0.054609 ns (52); FF -0.050474 ns (61)
+   OPEN  electrical   slew/func/SS: 24 pins over; worst _21549_/B2 0.5497 ns (at most 0.32)
+                      capacitance: pass
+   FAIL  record       cell area, excepted endpoints, power (27.649 against 28.925 mW) and wire
+                      length off the recorded top run 9
+   SIGNOFF FAIL moosomin_dq (not signed off): 27 passed; failed: record;
+   open: slack, electrical
+
+The flow's own report of the finished database reads the same worst setup (-119.53 ps). Against
+sign-off before the ECO: functional hold went from -6.4 ps to passing, capacitance to passing, slew
+from 160 to 24 pins, and setup from -58.9 to -119.6 ps (191 to 40 endpoints), which is 131 ps
+below what the ECO read after its repair (+11.7 ps). Two causes were read from the paths:
+
+- Setup. The worst paths run from the rename scoreboard's ports on the north-west corner through
+  one buffer tree into the ready look-ups along the spine. The net ``net11030`` (driver
+  ``wire11031`` at x = 6 um, y = 103 um) reaches twelve loads from x = 18 to 113 um at y = 76 um;
+  after the route its far loads see 0.44 ns of slew and 0.24 ns of wire delay, and the look-up's
+  last gate at x = 136 um drives the ready register at x = 76 um over 60 um (36 ps of wire,
+  0.149 ns of slew). The ECO had estimated such rerouted nets from their placement; their
+  loads stand in the spine, the most congested part of the global route outside the tiles, around
+  the place where run 21b's own route had converged slowly (x = 105 to 125 um). How far each
+  route strayed from its estimate was not measured net by net.
+- Slew. The pins over the limit are the far loads of such nets along the spine: three of the
+  scoreboard's buffer trees (``net8102``, ten loads from x = 7 to 131 um, 0.55 ns; ``net11030``
+  and ``net11025``, 0.44 and 0.36 ns) and single crossbar nets of 90 to 145 um (0.32 to 0.36
+  ns), which repair had judged on the same estimates.
+- Shift-mode hold. The functional constraints hold scan_en at 0 and give it no input delay, so
+  once the ECO took its case analysis off for the shift pass, scan_en was an input of no clock and
+  no hold path from it was timed there: the ECO read +20.0 ps of hold, and sign-off's shift mode,
+  which gives scan_en a minimum delay of 0 at the registers' mean clock arrival, read -58.1 ps at
+  the skid buffer's SE pins (their leaf clock 88 ps later than the reference register's).
+
+The flat timing script on this database (``make flat-timing``) failed at the slow corner, as
+sign-off's setup figure says it must. The top's scan shift simulation (``make
+scan-shift-moosomin_dq``) passed.
+
+Second ECO round
+----------------
+
+The ECO now sets scan_en's shift-mode budget in its shift pass as sign-off's shift mode does
+(``DQ_ECO_SCAN_EN_BUDGET``, set by the top's rule), and ``make moosomin_dq-eco-again`` runs a
+second round on the first round's database (kept as ``eco1``) with sign-off's extraction of it.
+
+Before any edit, the second round read setup -129.98 ps on sign-off's extraction (sign-off:
+-119.62 ps, 10 ps apart) and, with scan_en's budget set, shift-mode hold -58.20 ps (sign-off:
+-58.13 ps). Its repair ended at, on its own estimates::
+
+   worst slack max 2.49       (setup margin 25 ps not reached at 9 endpoints)
+   worst slack min 20.00      (64 functional and 13 shift-mode hold buffers)
+
+and it unrouted 4,545 nets. That run was stopped in its detailed route for the trial below, and
+then run again from its start with the same settings.
+
+Trial: estimates scaled by the measured ratio. The placement estimate of wire capacitance was
+compared with sign-off's extraction on the first round's routed database, for a random eighth of
+the signal nets with a half-perimeter over 10 um (761 nets, a scratch script, not committed)::
+
+   half-perimeter   spine: median  p90      strips: median  p90
+   10 to 30 um             1.26    1.47             1.25    1.43
+   30 to 60 um             1.39    1.60             1.31    1.48
+   60 to 100 um            1.45    1.62             1.31    1.53
+   over 100 um             1.15    1.48             1.41    1.56
+
+The nets of the worst setup paths stood at 2.3 to 3.0 (``_03567_``: 10.8 fF estimated, 24.9 fF
+extracted; its route climbs from the spine at y = 72 um to M6 and M7 at y = 112 um over the
+tiles and back). The second round was run with the signal wire estimates scaled by 1.4. Repair
+then read -154.9 ps during its moves and ended at -124.9 ps at 704 endpoints (221 at its start):
+every net that repair touches loses its extracted values for an estimate, and a scaled estimate
+is worse than the extraction it replaces on most such nets. The trial was stopped before its
+route and the option was not kept.
 
 Not run or not checked
 ----------------------
 
-- Run 21b's ECO did not finish its route before this record was committed, so no repaired top
-  was signed off.
 - Run 21a was stopped in its second round; whether it would have converged later is not known.
 - Whether the spot at x = 105 to 125 um comes from the tree's guides, from the M4 and M6
   adjustments, or from both was not separated.

@@ -224,6 +224,19 @@ if {[info exists ::env(DQ_ECO_GATES)] && $::env(DQ_ECO_GATES) eq "open"} {
   set_case_analysis 0 $gate_enables
   report_worst_slack -min
 }
+# scan_en's budget in shift mode
+# The functional constraints hold scan_en at 0 and give it no input delay, so with its case
+# analysis taken off it was an input of no clock here, and no hold path from it was timed, while
+# sign-off's shift mode gives it a minimum delay of 0 at the registers' mean clock arrival: top
+# run 21b's ECO read +20.0 ps of hold here and sign-off -58.1 ps after it, scan_en into the skid
+# buffer's SE pins. With DQ_ECO_SCAN_EN_BUDGET = 1 the same budget is set for this pass, measured
+# with test_mode high; there is no maximum, since shift runs at the scan clock's period.
+if {[info exists ::env(DQ_ECO_SCAN_EN_BUDGET)] && $::env(DQ_ECO_SCAN_EN_BUDGET)} {
+  set reference [at_mean_arrival core_clk]
+  puts "eco: scan_en budget $reference"
+  set_input_delay {*}$reference -min 0 [get_ports scan_en]
+  report_worst_slack -min
+}
 repair_timing_helper -hold -skip_pin_swap -skip_buffer_removal
 dq_hold_rounds shift
 if {[llength $gate_enables]} {

@@ -79,7 +79,7 @@ moosomin_dq-eco:
 	  DQ_ECO_PARASITICS=$(BUILD_DIR)/signoff/moosomin_dq-$(moosomin_dq_routed)/parasitics \
 	  DQ_ECO_GATES=open DQ_ECO_EDITS=$(moosomin_dq_eco_edits) \
 	  SETUP_SLACK_MARGIN=25 HOLD_SLACK_MARGIN=20 TNS_END_PERCENT=100 \
-	  DQ_ECO_HOLD_SETUP_GUARD=25 DQ_ECO_CLOCK_RULES=drop) || $(call eco_accept,moosomin_dq)
+	  DQ_ECO_HOLD_SETUP_GUARD=25 DQ_ECO_CLOCK_RULES=drop DQ_ECO_SCAN_EN_BUDGET=1) || $(call eco_accept,moosomin_dq)
 	cp $(BUILD_DIR)/moosomin_dq/results/asap7/moosomin_dq/eco/6_1_fill.sdc $(BUILD_DIR)/moosomin_dq/results/asap7/moosomin_dq/eco/6_final.sdc
 	$(call orfs,moosomin_dq,FLOW_VARIANT=eco do-6_report do-gds)
 	$(call orfs_script,moosomin_dq,flow/common/report.tcl,6_dq,DQ_STAGE=6_final FLOW_VARIANT=eco)
@@ -88,10 +88,12 @@ moosomin_dq-eco:
 moosomin_dq_eco_edits ?=
 
 # a second round on the first round's result, which is kept as the variant eco1
+# moosomin_dq_again_edits may name a script of edits made ahead of repair (none by default).
+moosomin_dq_again_edits ?=
 moosomin_dq-eco-again:
 	rm -rf $(BUILD_DIR)/moosomin_dq/results/asap7/moosomin_dq/eco1
 	cp -a $(BUILD_DIR)/moosomin_dq/results/asap7/moosomin_dq/eco $(BUILD_DIR)/moosomin_dq/results/asap7/moosomin_dq/eco1
-	$(MAKE) moosomin_dq-eco moosomin_dq_routed=eco1 moosomin_dq_eco_edits=$(CURDIR)/flow/moosomin_dq/eco_clock.tcl
+	$(MAKE) moosomin_dq-eco moosomin_dq_routed=eco1 moosomin_dq_eco_edits=$(moosomin_dq_again_edits)
 
 # the flow's picture of the routed top, made small for runs/
 moosomin_dq_routed_from ?= eco

@@ -23,9 +23,11 @@ and mutants among them): setup misses by 58.9 ps (191 endpoints), functional hol
 shift-mode hold by 50.2 ps, slew is over its limit at 160 pins, `clocks` failed only because every
 clock item passed and its pending row had nothing left to hold (the row is now removed), and
 `record` because the recorded top is run 9. Top run 18b, whose tree the global router had rerouted around the spine,
-missed setup by 278.4 ps. Run 21b's ECO, which repairs on sign-off's extraction, read +11.7 ps of
-setup and +20.0 ps of hold after its repair, on its own estimates; its route had not finished at
-this commit.
+missed setup by 278.4 ps. Run 21b's first ECO round, which repairs on sign-off's extraction, read
++11.7 ps of setup and +20.0 ps of hold after its repair on its own estimates; after its route,
+sign-off read setup -119.6 ps (40 endpoints), shift-mode hold -58.1 ps, slew over at 24 pins, and
+functional hold and capacitance passing (runs/moosomin_dq_run21.rst). A second round is the next
+step.
 
 ![Routed top (top run 21b, no ECO): M7 north over the tiles, M6 along the strips and the spine](runs/moosomin_dq_routed.png)
 
@@ -167,7 +169,7 @@ Verilator, Icarus Verilog and KLayout, as installed on the chip-design machine i
 | `make dq_tile-views` | the tile from RTL to GDS, its ECO, and its timing views and abstract from the ECO's database |
 | `make moosomin_dq-place`, `moosomin_dq-cts`, `moosomin_dq-grt`, `moosomin_dq-final` | the top through placement, clock tree, global route and GDS |
 | `make dq_tile-eco`, `make moosomin_dq-eco` | ECO on a routed database (`dq_tile_routed=` or `moosomin_dq_routed=` names its variant, base by default), repaired against sign-off's own extraction of it and written as the variant `eco`, which sign-off, hand-off and the netlist scripts read |
-| `make moosomin_dq-eco-again` | a second ECO round on the first (kept as the variant `eco1`), with the top's clock edits in flow/moosomin_dq/eco_clock.tcl |
+| `make moosomin_dq-eco-again` | a second ECO round on the first (kept as the variant `eco1`), repaired against sign-off's extraction of the first; `moosomin_dq_again_edits=` may name a script of edits made ahead of repair |
 | `make moosomin_dq-routed-picture`, `make dq_tile-routed-picture` | the flow's routing view of a level's ECO, made small for runs/ |
 | `make ir-map IR_RUN=... IR_PNG=...` | the drop at every cell supply pin from a sign-off run's analysis, as a picture and a figure |
 | `make handoff` | GDS, abstract, Liberty at three corners, netlist, SPEF and the SDC of each mode and corner of both levels in build/handoff, from the ECO databases without running a flow stage, then read back in KLayout, OpenROAD and sta (`make handoff-check` reads back alone) |
