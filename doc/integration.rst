@@ -7,9 +7,10 @@ other macros. Rename and the control fabric connect on the west edge, clusters 0
 edge and clusters 4 to 7 on the south edge. The port list, the budgets and the cycle behaviour are
 in the Moosomin-DQ interface document.
 
-The block is not signed off. The tile passes sign-off, and the top misses setup, hold, slew and
-clock limits by the amounts listed under Open items below. The hand-off views are built from the
-routed databases that those sign-off runs read (tile ECO and top ECO 2 in the table of runs).
+The block is not signed off. The tile passes sign-off, and the top misses setup at the slow
+corner, shift-mode hold at one reset input and the slew limit by the amounts listed under Open
+items below. The hand-off views are built from the routed databases that those sign-off runs
+read: tile ECO 4 and top run 21b after its second ECO round, in the table of runs.
 
 Pins
 ----
@@ -133,8 +134,8 @@ The drop in the package and the bumps is the chip's.
      - 1.27 mV on VDD, 1.15 mV on VSS (0.18% and 0.16% of 0.7 V)
      - tile ECO
    * - ``moosomin_dq``
-     - 4.17 mV on VDD, 5.50 mV on VSS (0.60% and 0.79% of 0.7 V)
-     - top ECO 2
+     - 3.6 mV on VDD, 4.12 mV on VSS (0.515% and 0.588% of 0.7 V, at full-load power)
+     - top run 21b, second ECO round
 
 Clocks
 ------
@@ -163,20 +164,21 @@ counts from the block's pins and adds to the chip's own. The figures are at the 
      - Insertion
      - Run
    * - ``clk`` pin to a tile's ``clk`` pin
-     - 226.7 ps (tile 0, worst setup path)
-     - top ECO 2
+     - 239.8 to 242.7 ps (the flow's extraction)
+     - top run 21b, second ECO round
    * - tile ``clk`` pin to the tile's flops
      - 293.7 to 335.0 ps, mean 308.1 ps
-     - tile ECO
+     - tile ECO 4
    * - ``clk`` pin to the tiles' flops
-     - 507.3 to 548.5 ps, mean 521.6 ps (tile 0)
-     - flat 2
+     - 520.7 to 564.4 ps, means 535.9 to 538.8 ps
+     - flat 5
    * - ``clk`` pin to the top's registers
-     - 232.1 to 657.6 ps, mean 574.2 ps
-     - flat 2
+     - 142.7 to 602.5 ps, mean 538.2 ps (the script counts the fabric domain's registers too,
+       whose clock comes from ``hclk``; sign-off reads their mean arrival at 133.9 ps)
+     - flat 5
    * - ``clk`` pin to the port registers, mean
-     - 549.3 ps, the latest 616.9 ps
-     - top ECO 2 sign-off
+     - 516.7 ps; port skew 22.7 ps at worst
+     - top run 21b, second ECO round, sign-off
 
 Both Liberty models count their arcs from the level's own ``clk`` pin, so every arc contains
 that level's insertion, and the chip's clock tree is balanced to the block's ``clk`` pin. In shift
@@ -342,7 +344,7 @@ limits idle power to 18% and two-cluster power to 40% of full-load power.
      - 12.586 mW (69.2%)
      - 2.243 mW (12.3%)
      - power 1
-   * - tile ECO and first top ECO round, routed, with SPEF
+   * - tile ECO 4 and the first top ECO round before the RTL change, routed, with SPEF
      - 35.939 mW
      - 25.154 mW (70.0%)
      - 5.295 mW (14.7%)
@@ -351,15 +353,15 @@ limits idle power to 18% and two-cluster power to 40% of full-load power.
 Idle power meets its limit and two-cluster power misses it. Power 2 read the first top ECO round,
 not the second round that is handed off, whose added hold and repair buffers were not measured by
 the power script. Glitch power is not counted in either run. The tile's sign-off run gives 2.38 mW
-for one tile on the sign-off workload (tile ECO). The figures are from the README's Targets and
+for one tile on the sign-off workload (tile ECO 4; 2.31 mW in the installed tool, tile run 9). The figures are from the README's Targets and
 results, the record Power on the synthesized netlists (sections Results and Routed netlists
 (power 2)) and the table of Moosomin-DQ runs.
 
 Open items
 ----------
 
-The following are not signed off at the top (top ECO 2, whole sign-off run). The README's Open
-section gives their causes.
+The following are not signed off at the top (top run 21b after its second ECO round, whole
+sign-off run). The README's Open section gives their causes.
 
 .. list-table::
    :header-rows: 1
@@ -368,22 +370,17 @@ section gives their causes.
    * - Check
      - Result
    * - setup, func, SS
-     - -122.4 ps at 784 endpoints, the skid registers behind the tiles' ``warm`` output
-   * - hold, func
-     - -25.0 ps at SS (4 endpoints), -15.2 ps at FF (1 endpoint)
-   * - hold, shift, SS
-     - -366.1 ps at 53 endpoints, AHB inputs into the fabric registers
+     - -121.6 ps at 82 endpoints, the rename scoreboard's look-ups into the steering and crossbar
+       ready registers; TT and FF pass
+   * - hold, shift
+     - -36.7 ps at TT (SS -36.0, FF -35.2), ``rst_n`` into the reset synchronizer's first stage
    * - slew
-     - over 0.32 ns at 57 pins at SS, 0.400 ns at worst
-   * - port skew
-     - 67.5 ps against 62.5 ps at one register (``u_steering.s1_ready[0]``)
-   * - clock slew
-     - 60.065 ps against 60 ps at one synchronizer flop (TT)
+     - over 0.32 ns at 34 pins at SS, 0.573 ns at worst
    * - two-cluster power
      - 70.0% of full load against 40% (power 2)
 
-Timed flat with the tile's netlist (flat 2), setup misses by 159.6 ps, 37 ps more than through
-the tile's Liberty model, and hold by 25.2 ps at FF. The tile keeps 4.2 ps of hold at its worst,
-which leaves little margin when the block is timed flat. The bench never raises ``test_mode``, so
-the test clock and reset bypass are covered only by the scan shift simulation. Every
-synchronizer's first stage also drives the scan input of the next flop in its chain.
+Functional hold passes at every corner, and capacitance, clock skew, port skew and clock slew
+pass. Timed flat with the tile's netlist and the flow's extraction (flat 5), setup misses by 84.5 ps
+and hold by 5.9 ps at the slow corner; the fast corner was not run. The bench never raises ``test_mode``, so
+the test clock and reset bypass are covered only by the scan shift simulation. In every scan chain a synchronizer's first stage is followed by its own
+second stage.

@@ -214,9 +214,62 @@ every net that repair touches loses its extracted values for an estimate, and a 
 is worse than the extraction it replaces on most such nets. The trial was stopped before its
 route and the option was not kept.
 
+The second round, run again from its start with the committed settings, repeated its first
+repair to the digit (+2.49 ps and +20.00 ps, 4,545 nets unrouted). Its detailed route (12
+threads, about 40 minutes) went::
+
+   violations after iteration  1: 20,005   2: 4,030   3: 2,738   4: 689   5: 305   6: 252
+                               7: 146     8: 98      9: 38    10: 33   11: 7    12: 2
+                              13: 2      14: 0
+
+The whole ``signoff run`` on its database (variant ``eco``, 12 threads, 15 minutes)::
+
+   PASS  27 checks, among them drc, lvs, routing, equiv, gatesim, clocks, ir, power, mutants
+   OPEN  slack        setup/func/SS: -0.12164 ns, rename_scoreboard[139] to
+                      u_steering.s1_ready[7]; 82 of 5244 endpoints miss
+                      setup at TT +44.9 ps and at FF +132.8 ps; hold/func: +28.9 ps (SS),
+                      +22.8 ps (TT), +13.4 ps (FF)
+                      hold/shift: -0.035951 ns (SS), -0.036718 ns (TT), -0.035156 ns (FF),
+                      rst_n to u_reset_sync.stage[0][0]/D (1, 1 and 3 endpoints)
+   OPEN  electrical   slew/func/SS: 34 pins over; worst _21549_/B2 0.5725 ns (at most 0.32)
+                      capacitance: pass
+   FAIL  record       cell area (3,103.6 um2), excepted endpoints, power (27.688 against
+                      28.925 mW) and wire length (467,882 um) off the recorded top run 9
+   SIGNOFF FAIL moosomin_dq (not signed off): 27 passed; failed: record;
+   open: slack, electrical
+
+Against the first round: scan_en's shift-mode hold is mended (its budget now set in the ECO), and
+the one shift-mode miss left is ``rst_n`` into the reset synchronizer's first stage, a path that
+the functional constraints take out of timing (the reset enters asynchronously), so that the ECO's
+shift pass, which uses the functional constraints with test_mode high, does not see it either. Setup
+stays where it was (-121.6 against -119.6 ps) and slew is over at 34 pins (24): the worst path
+again crosses one rebuffered scoreboard net (``rebuffer12165``, six loads, 57.9 fF) with 0.207 ns
+of wire delay into the same look-up gate (``_34260_``) as in the first round, and ``net8102``
+still reaches its far load at 0.57 ns. Repair resizes or splits such a net, re-estimates it from
+its placement, reads its slew and delay as mended, and the route again takes the long way.
+
+Three ECO attempts at top setup are now recorded: the first round (-119.6 ps), the second round
+(-121.6 ps) and the scaled-estimate trial (-124.9 ps on its estimates, not routed). Before any ECO
+the routed run 21b read -58.9 ps: the ECO rounds mend most endpoints (191 to 40 and 82) and make
+the worst worse. The limit is the spine: the scoreboard's look-up trees run 100 to 130 um along a
+channel of 10 um whose routes climb over the tiles, which no estimate from placement sees.
+
+The flat timing script on the second round (both levels' netlists with the flow's extraction)::
+
+   flat slow: setup WNS -84.5 ps, TNS -2492.8 ps, hold WNS -5.9 ps, TNS -10.8 ps
+   setup violations 91, hold violations 4
+   clock port registers 1998, insertion 143.7 to 576.5 ps
+
+It stopped after the slow corner, as ``make flat-timing`` does on a failing corner; the fast
+corner was not run.
+
 Not run or not checked
 ----------------------
 
 - Run 21a was stopped in its second round; whether it would have converged later is not known.
+- The ECO's shift pass still uses the functional constraints with test_mode high; sign-off's
+  shift-mode constraints were not read there, so paths that the functional mode excepts (the
+  reset synchronizer's input) get no shift-mode hold repair.
+- The flat timing script's fast corner was not run on either ECO round.
 - Whether the spot at x = 105 to 125 um comes from the tree's guides, from the M4 and M6
   adjustments, or from both was not separated.

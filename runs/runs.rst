@@ -780,11 +780,43 @@ over all layers. Area is the die. The records beside this table give the reports
    * - top 21b, routed
      - top 21b's global route detail-routed at 12 threads (1 h 58 min), whole sign-off before any
        ECO
-     - routed and finished, no ECO; ECO's route unfinished
+     - routed and finished, no ECO
      - -58.94 on sign-off's extraction
      - -3,661 (sign-off)
      - -6.42 (FF); shift -50.19 (TT)
      - 0
      - 0 after 22 iterations (router and deck)
+     - 295.056 x 147.150
+     - moosomin_dq_run21.rst
+   * - top 21b, ECO round 1
+     - ECO on top 21b's routed database against sign-off's extraction (11,781 nets rerouted, 1 h
+       44 min), whole sign-off
+     - routed and finished
+     - -119.62 on sign-off's extraction (+11.74 on the ECO's estimates)
+     - sign-off: 40 endpoints, -1,128
+     - func passes; shift -58.13 (SS, scan_en)
+     - 0
+     - 0 after 22 iterations (router and deck)
+     - 295.056 x 147.150
+     - moosomin_dq_run21.rst
+   * - top 21b, ECO round 2, scaled trial
+     - second round with the signal wire estimates scaled by 1.4
+     - repair only, stopped before its route
+     - -124.92 on its estimates
+     - 704 endpoints
+     - +20.00
+     - not run
+     - not run
+     - 295.056 x 147.150
+     - moosomin_dq_run21.rst
+   * - top 21b, ECO round 2
+     - second round on round 1's database, scan_en's shift budget set (4,545 nets rerouted, about
+       40 min), whole sign-off
+     - routed and finished
+     - -121.64 on sign-off's extraction (+2.49 on the ECO's estimates)
+     - sign-off: 82 endpoints, -1,841
+     - func +13.39 (FF); shift -36.72 (TT, rst_n)
+     - 0
+     - 0 after 14 iterations (router and deck)
      - 295.056 x 147.150
      - moosomin_dq_run21.rst
