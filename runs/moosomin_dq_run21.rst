@@ -263,6 +263,22 @@ The flat timing script on the second round (both levels' netlists with the flow'
 It stopped after the slow corner, as ``make flat-timing`` does on a failing corner; the fast
 corner was not run.
 
+Hand-off and scripts on the second round
+----------------------------------------
+
+On the second round's database, with tile ECO 4:
+
+- ``make scan-shift-moosomin_dq``: passed, 8 chains of 2,900 to 2,905 flops, at least 128 bits
+  compared on each (the first round had passed too).
+- ``make handoff``: built and read back every view of both levels (GDS in KLayout, LEF in
+  OpenROAD, Liberty and SDC in sta). The top's netlist with its SPEF and the hand-off SDC read the
+  same worst slacks as sign-off in the functional mode (setup -121.6, +44.9 and +132.8 ps and
+  hold +28.9, +22.8 and +13.4 ps at slow, typical and fast) and -36.0, -36.7 and -35.2 ps of
+  shift-mode hold; its Liberty model read setup -61.0 ps and hold +62.6 ps at slow inside the
+  read-back's wrapper. The shift-mode setup at typical (2,992.8 ps) differs from sign-off's
+  (5,783.7 ps); that difference was not traced.
+- ``make ir-map`` and ``make power-final``: runs/power_routed.rst.
+
 Not run or not checked
 ----------------------
 

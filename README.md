@@ -126,9 +126,14 @@ RTL changes measured on the synthesized netlists.
   separate targets (tile run 8 and tile ECO 4, and again tile run 9). In tile run 9 the installed
   openroad ended with signal 11 as it exited after the ECO script had written both of its results;
   the ECO step now stands in that case only when the script printed its last line (`eco: done`),
-  and the cause inside openroad was not traced. On top run 11, flat timing, the top's scan shift
-  (8 chains passed) and the IR maps ran; power of the routed netlists and the hand-off need a
-  top ECO database, which no top has on this machine.
+  and the cause inside openroad was not traced. On top run 21b's second ECO round, the scripts of
+  `make signoff` ran one by one: the whole sign-off run, flat timing (failed at the slow corner,
+  -84.5 ps setup and -5.9 ps hold; the fast corner not run), the top's scan shift (passed, 8
+  chains), power of the three workloads (two-cluster target missed), the floorplan check (SLVT
+  18.9%, channels within 10 um), the IR maps and the hand-off (built and read back), all recorded
+  in runs/moosomin_dq_run21.rst and runs/power_routed.rst. The tile's scan shift on tile ECO 4
+  (2 chains of 1,330 flops), the four-state reset simulation (on the RTL) and the tile's floorplan
+  checks (placed: 61.6% utilization, SLVT 7.7%; routed: SLVT 7.0%) passed beside them.
 - The router cut two tile nets and 24 top nets inside their own pins, which made the ECO's
   incremental route stop with DRT-1231. The ECO now reroutes those nets, and the tile's ECO route
   is incremental: on tile run 8 it rerouted 7,207 nets without a stop, in 1 h 47 min, no faster
@@ -153,8 +158,8 @@ RTL changes measured on the synthesized netlists.
   bench's `core_reset`, `fabric_reset` and `mask_changes` tests.
 - The bench never raises `test_mode`, so the test clock and reset bypass are covered only by the
   scan shift simulation.
-- The hand-off (`make handoff`) reads the ECO variants, and no top ECO has been built since the
-  warm copies, so the hand-off has not been rebuilt.
+- The hand-off (`make handoff`) is built from the ECO variants: tile ECO 4 and top run 21b's
+  second ECO round, which is not signed off.
 - Cell count: 144,695 placed (177,438 after routing and the ECOs) against the planned 199,000, with
   `ENTRIES` at 26, the largest accepted value. No logic is added to reach a size. The
   specification's `cells` limits (32,000 for the tile, 38,000 for the top) are about twice each
