@@ -381,6 +381,7 @@ sign-off run). The README's Open section gives their causes.
 
 Functional hold passes at every corner, and capacitance, clock skew, port skew and clock slew
 pass. Timed flat with the tile's netlist and the flow's extraction (flat 5), setup misses by 84.5 ps
-and hold by 5.9 ps at the slow corner; the fast corner was not run. The bench never raises ``test_mode``, so
+and hold by 5.9 ps at the slow corner, and hold by 12.7 ps at the fast corner (the rename inputs
+into the skid buffer, against the flat session's own reference clock arrival). The bench never raises ``test_mode``, so
 the test clock and reset bypass are covered only by the scan shift simulation. In every scan chain a synchronizer's first stage is followed by its own
 second stage.

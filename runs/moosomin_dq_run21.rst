@@ -260,8 +260,17 @@ The flat timing script on the second round (both levels' netlists with the flow'
    setup violations 91, hold violations 4
    clock port registers 1998, insertion 143.7 to 576.5 ps
 
-It stopped after the slow corner, as ``make flat-timing`` does on a failing corner; the fast
-corner was not run.
+It stopped after the slow corner, as ``make flat-timing`` does on a failing corner. The fast
+corner, run after it on its own (``make flat-timing-fast``)::
+
+   flat fast: setup WNS 162.1 ps, TNS 0.0 ps, hold WNS -12.7 ps, TNS -1164.7 ps
+   setup violations 0, hold violations 237
+
+Its worst hold paths run from the rename inputs into the skid buffer (``rename_uop[48]`` to
+``skid_uop[48]``), whose input budget the flat session counts from a reference register clocked
+at 280.4 ps against 359.6 ps at the capture register; sign-off reads this mode's hold at FF as
++13.4 ps, with the reference at the port registers' mean (328.0 ps). Why the flat session's
+reference stands 48 ps below that mean was not traced.
 
 Hand-off and scripts on the second round
 ----------------------------------------
@@ -286,6 +295,7 @@ Not run or not checked
 - The ECO's shift pass still uses the functional constraints with test_mode high; sign-off's
   shift-mode constraints were not read there, so paths that the functional mode excepts (the
   reset synchronizer's input) get no shift-mode hold repair.
-- The flat timing script's fast corner was not run on either ECO round.
+- The flat timing script's fast corner was not run on the first ECO round, and the cause of its
+  hold misses on the second round was not traced.
 - Whether the spot at x = 105 to 125 um comes from the tree's guides, from the M4 and M6
   adjustments, or from both was not separated.

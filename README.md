@@ -53,7 +53,7 @@ RTL changes measured on the synthesized netlists.
 | Target | Specification | Result | Run |
 |---|---|---|---|
 | Core clock 800 MHz, setup at SS with 5% OCV | slack not negative at sign-off | tile +13.8 ps; **top -121.6 ps** on run 21b after its second ECO round (82 endpoints, the rename scoreboard's look-ups into S1's ready bits; TT +44.9 ps, FF +132.8 ps), -119.6 ps after the first round (40 endpoints) and -58.9 ps before any ECO (191 endpoints), the best figure; -278.4 ps on run 18b (1,051 endpoints, no ECO, S1's ready bits clocked late by the tree's detour); before the input stage's change -84.4 ps (run 11, 38 endpoints, no ECO); flat -84.5 ps on run 21b's second round with the flow's extraction | tile ECO 4 and tile run 9, top runs 21b, 18b and 11, flat 5 |
-| Hold | slack not negative | tile +9.8 ps; top functional hold passes at every corner after run 21b's second ECO round (+13.4 ps at FF); **-36.7 ps** in shift mode at TT (rst_n into the reset synchronizer's first stage, 1 to 3 endpoints); before any ECO -6.4 ps (func, FF) and -50.2 ps (shift, scan_en); run 18b -125.1 ps (func, SS), no ECO; flat on run 21b's second round **-5.9 ps** (slow corner; the fast corner not run) | tile ECO 4 and tile run 9, top runs 21b and 18b, flat 5 |
+| Hold | slack not negative | tile +9.8 ps; top functional hold passes at every corner after run 21b's second ECO round (+13.4 ps at FF); **-36.7 ps** in shift mode at TT (rst_n into the reset synchronizer's first stage, 1 to 3 endpoints); before any ECO -6.4 ps (func, FF) and -50.2 ps (shift, scan_en); run 18b -125.1 ps (func, SS), no ECO; flat on run 21b's second round **-5.9 ps** at slow and **-12.7 ps** at fast (237 endpoints, rename inputs into the skid buffer against the flat session's own reference clock arrival) | tile ECO 4 and tile run 9, top runs 21b and 18b, flat 5 |
 | Micro-ops accepted per cycle | 4 | 4.0 (`accept_rate`) | bench, `workload` |
 | Drained per tile per cycle | 2 | 2.0 (`drain_rate_per_tile`) | bench, `drain_burst` |
 | Ready micro-op, port to drain | at most 8 cycles | 7 in every case (`ready_latency_cycles`; 6 with an open block gate before commit 57abbf3) | bench, `latency` |
@@ -127,8 +127,8 @@ RTL changes measured on the synthesized netlists.
   openroad ended with signal 11 as it exited after the ECO script had written both of its results;
   the ECO step now stands in that case only when the script printed its last line (`eco: done`),
   and the cause inside openroad was not traced. On top run 21b's second ECO round, the scripts of
-  `make signoff` ran one by one: the whole sign-off run, flat timing (failed at the slow corner,
-  -84.5 ps setup and -5.9 ps hold; the fast corner not run), the top's scan shift (passed, 8
+  `make signoff` ran one by one: the whole sign-off run, flat timing (failed: -84.5 ps setup and
+  -5.9 ps hold at slow, +162.1 ps setup and -12.7 ps hold at fast), the top's scan shift (passed, 8
   chains), power of the three workloads (two-cluster target missed), the floorplan check (SLVT
   18.9%, channels within 10 um), the IR maps and the hand-off (built and read back), all recorded
   in runs/moosomin_dq_run21.rst and runs/power_routed.rst. The tile's scan shift on tile ECO 4
