@@ -81,7 +81,7 @@ RTL changes measured on the synthesized netlists.
   and a trial that scaled the wire estimates by the ratio measured between extraction and
   estimate (1.26 to 1.45 at the median in the channels), whose repair read -124.9 ps and was not
   routed. The cause: the look-up trees run 100 to 130 um along the 10 um spine, and their routes
-  climb over the tiles on M6 and M7 (``_03567_``: 10.8 fF estimated, 24.9 fF extracted), so a net
+  climb over the tiles on M6 and M7 (`_03567_`: 10.8 fF estimated, 24.9 fF extracted), so a net
   that repair changes is re-estimated from its placement, read as mended, and routed the long way
   again; the ECO read +11.7 and +2.5 ps after its two repairs. The next step is in the placement
   of the look-ups against the scoreboard's west-edge ports, or in the RTL (a pipeline stage in the
