@@ -248,6 +248,20 @@ of wire delay into the same look-up gate (``_34260_``) as in the first round, an
 still reaches its far load at 0.57 ns. Repair resizes or splits such a net, re-estimates it from
 its placement, reads its slew and delay as mended, and the route again takes the long way.
 
+A probe of the second round's database (a scratch script, not committed) walked the fan-in of
+the two worst ready registers back to ports and registers, at most 14 cells deep::
+
+   u_crossbar.s2_ready[0] at x = 76.0 um: 1,227 cells from x = 0.1 to 276.0 um, median 90.5 um;
+     starts: 256 rename_scoreboard ports, steering's rank_tile (44) and rank (21) registers,
+     S1's micro-op (13), warm (7), credits' has_credit (5), mask (5) and others
+   u_steering.s1_ready[7] at x = 91.1 um: 2,144 cells from x = 0.1 to 256.9 um, median 79.7 um;
+     starts: 255 rename_scoreboard ports, the skid buffer's micro-op registers (72), S1's
+     micro-op (13), rank (9) and others
+
+Each ready bit's cone joins the whole scoreboard, entering at the west edge, with per-tile state
+(ranks, credits, warm) that stands along the spine as far east as the last tile, so placement
+spreads the look-up between the two.
+
 Three ECO attempts at top setup are now recorded: the first round (-119.6 ps), the second round
 (-121.6 ps) and the scaled-estimate trial (-124.9 ps on its estimates, not routed). Before any ECO
 the routed run 21b read -58.9 ps: the ECO rounds mend most endpoints (191 to 40 and 82) and make
