@@ -83,7 +83,7 @@ RTL changes measured on the synthesized netlists.
   routed. The cause: the look-up trees run 100 to 130 um along the 10 um spine, and their routes
   climb over the tiles on M6 and M7 (`_03567_`: 10.8 fF estimated, 24.9 fF extracted), so a net
   that repair changes is re-estimated from its placement, read as mended, and routed the long way
-  again; the ECO read +11.7 and +2.5 ps after its two repairs. Each ready bit's fan-in joins all 256
+  again; the ECO read +11.7 and +2.5 ps after its two repairs. The two worst ready bits' fan-in joins all 256
   scoreboard ports at the west edge with per-tile state (ranks, credits, warm) spread along the
   spine to the last tile (1,227 and 2,144 cells from x = 0 to 276 um). The next step is in the
   placement of the look-ups against the scoreboard's west-edge ports, or in the RTL (a pipeline stage in the
