@@ -237,8 +237,24 @@ if {[info exists ::env(DQ_ECO_SCAN_EN_BUDGET)] && $::env(DQ_ECO_SCAN_EN_BUDGET)}
   set_input_delay {*}$reference -min 0 [get_ports scan_en]
   report_worst_slack -min
 }
+
+# rst_n's hold in shift mode
+# The functional constraints take rst_n out of hold timing, because it reaches the core only
+# through its synchronizer there. Sign-off's shift mode times it with a minimum delay of 0, into
+# the synchronizer's first stage and, with test_mode high, into every register that the core
+# reset reaches: top run 21b's second ECO round left -36.7 ps at the first stage. With
+# DQ_ECO_RESET_HOLD = 1 the exception is lifted for this pass and set again after it.
+set reset_hold [expr {[info exists ::env(DQ_ECO_RESET_HOLD)] && $::env(DQ_ECO_RESET_HOLD)
+  && [llength [get_ports -quiet rst_n]]}]
+if {$reset_hold} {
+  unset_path_exceptions -hold -from [get_ports rst_n]
+  report_worst_slack -min
+}
 repair_timing_helper -hold -skip_pin_swap -skip_buffer_removal
 dq_hold_rounds shift
+if {$reset_hold} {
+  set_false_path -hold -from [get_ports rst_n]
+}
 if {[llength $gate_enables]} {
   unset_case_analysis $gate_enables
 }
