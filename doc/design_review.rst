@@ -3,7 +3,8 @@ Moosomin-DQ design review
 
 The plan was reviewed independently before design work, from the requirements and the plan alone.
 A second review of the revised plan followed, a third of the changes made after the first full
-layout, and a fourth of the input stage's change after the top's trial runs 10 and 11. Each row
+layout, a fourth of the input stage's change after the top's trial runs 10 and 11, and a fifth
+of the skid buffer's slot load after top run 21b. Each row
 gives the failing case, its severity, the fix or the reason for none, the bench run or flow run
 that covers it, and whether the case still holds for the design as fixed. Bench runs are named by
 their ``+test`` value.
@@ -444,3 +445,54 @@ harmlessness of the forced-unready rule held in every case worked.
      - The specification records that no further stage fits between the port and the drain port.
      - bench ``latency``
      - no
+
+Fifth review
+------------
+
+The skid buffer's slot load after top run 21b was reviewed from the requirements and the changed
+input stage, scoreboard contract and reset rules alone. The free slot now loads the rename port
+in every cycle in which ``rename_ready`` is high, and only a transfer advances the pointer and
+the count. The reviewer worked an empty buffer with and without a transfer, a pop in the cycle of
+a transfer, a held group with no transfer, a full buffer, a core reset and a mask change in
+mid-stream, back-to-back transfers, and the head's next-group look-up and intra-group rule. No
+micro-op, valid bit, ready bit or port value differed from the plan before the change, because
+``rename_ready`` high means the buffer held at most one group at the start of the cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 16 12
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+     - Holds as fixed
+   * - 1
+     - With the buffer empty, the free slot is also the head. A ``rename_uop`` that changes while
+       ``rename_valid`` is low is loaded, and the next-group look-ups and intra-group compares
+       switch with it, where before the change they stayed quiet.
+     - risk
+     - The specification says so. The power workloads hold ``rename_uop`` between transfers, so
+       idle power is measured without this activity. A core that drives the port with changing
+       data while idle draws more than the idle figure.
+     - ``make power-synth``, ``make power-final`` (idle workload); not measured with changing idle data
+     - yes
+   * - 2
+     - ``rename_ready`` drives its port and now the slot enables of 584 flops, so the buffering of
+       its fan-out may delay the port output.
+     - risk
+     - The port keeps a 500 ps output budget at the port registers' mean clock arrival, and
+       repair gives the port its own branch. Sign-off times the output.
+     - ``signoff run`` (slack, output ``rename_ready``)
+     - yes
+   * - 3
+     - The S1 load rule did not say that the buffer must hold a group. After a core reset the slots
+       are not reset, and an empty buffer's head may show valid bits.
+     - needs a test
+     - The rule now names it, as the RTL did before (S1 loads only while the buffer is not
+       empty). A bench assertion on the count would reach inside the design, which the bench
+       does not do.
+     - bench ``core_reset``, ``make reset-sim``
+     - yes
+

@@ -140,10 +140,19 @@ the skid buffer will hold fewer than two groups after the cycle, the core copy o
 is valid and the core domain is not in reset.
 
 Every transferred group is pushed into the skid buffer at the end of cycle 0, whatever the state
-of S1 and of the block gate. S1 loads the head of the skid buffer at the end of a cycle in which S1
-is or becomes empty and the block clock runs, so a group enters S1 in cycle 1 at the earliest. The
-head never waits for the block clock, because the gate's enable register is set whenever the skid
-buffer will hold a group.
+of S1 and of the block gate. S1 loads the head of the skid buffer at the end of a cycle in which
+the buffer holds a group, S1 is or becomes empty and the block clock runs, so a group enters S1
+in cycle 1 at the earliest. The head never waits for the block clock, because the gate's enable
+register is set whenever the skid buffer will hold a group.
+
+The free slot (the one at the write pointer) loads the port's ``rename_valid`` and ``rename_uop``
+in every cycle in which ``rename_ready`` is high, with or without a transfer, and only a transfer
+advances the write pointer and the count. The slot enables therefore come from flops. Taken from
+``rename_valid``, they missed setup by 57.3 ps at 107 skid buffer flops in top run 21b, because
+the port's 500 ps budget left too little of the cycle for a fan-out to 584 flops. A slot loaded
+without a transfer stays free. When ``rename_uop`` changes while no group is transferred, the
+free slot toggles, and with an empty buffer so do the next-group look-ups that read it as the
+head. The power workloads hold ``rename_uop`` between transfers.
 
 S1 never loads from the port. ``rename_uop`` and ``rename_valid`` end at the skid buffer's flops,
 and ``rename_scoreboard`` reaches S1 only through the look-ups. A bypass from the port into S1

@@ -61,9 +61,13 @@ module dq_input_stage
     end
   end
 
-  // slot valids are read only while the slot is counted, so they carry no reset
+  // slot load
+  // The free slot loads in every cycle in which rename_ready is high, so that its enables come from
+  // flops and not from rename_valid, which arrives with 750 ps left for a fan-out of 584 flops. A slot
+  // loaded without a transfer stays free. Slot valids are read only while the slot is counted, so
+  // they carry no reset.
   always_ff @(posedge clk) begin
-    if (push) begin
+    if (rename_ready) begin
       skid_valid[skid_write_pointer] <= rename_valid;
       skid_uop[skid_write_pointer] <= rename_uop;
     end
