@@ -30,13 +30,21 @@ read_verilog $::env(DQ_TOP_NETLIST)
 link_design moosomin_dq
 
 # The port budgets count from the mean clock arrival at the port registers once the tree is built.
+# The SDC measures that mean as it is read, so the parasitics are read before it (read after it
+# alone, they put the fast corner's reference at 280.4 ps instead of 288.0 ps on top run 21b's
+# second ECO round). They are read again after it, because the SDC's port loads change the
+# annotated nets.
+proc read_parasitics {tiles} {
+  read_spef $::env(DQ_TOP_SPEF)
+  for {set tile 0} {$tile < $tiles} {incr tile} {
+    read_spef -path "g_tile\[$tile\].u_tile" $::env(DQ_TILE_SPEF)
+  }
+}
+read_parasitics $tiles
 set ::clock_tree_built 1
 read_sdc $::env(DQ_SDC)
 set_propagated_clock [all_clocks]
-read_spef $::env(DQ_TOP_SPEF)
-for {set tile 0} {$tile < $tiles} {incr tile} {
-  read_spef -path "g_tile\[$tile\].u_tile" $::env(DQ_TILE_SPEF)
-}
+read_parasitics $tiles
 
 set report [open $::env(DQ_REPORT) w]
 proc out {channel text} {
