@@ -8,9 +8,11 @@ edge and clusters 4 to 7 on the south edge. The port list, the budgets and the c
 in the Moosomin-DQ interface document.
 
 The block is not signed off. The tile passes sign-off, and the top misses setup at the slow
-corner, shift-mode hold at one reset input and the slew limit by the amounts listed under Open
-items below. The hand-off views are built from the routed databases that those sign-off runs
-read: tile ECO 4 and top run 21b after its second ECO round, in the table of runs.
+corner, shift-mode hold at one AHB-Lite input, the slew limit and the clock slew limit at one
+clock leaf by the amounts listed under Open items below. The hand-off views are built from the
+routed databases that those sign-off runs read: tile ECO 4 and top run 22a after its ECO, in the
+table of runs. Figures below that name top run 21b come from the earlier top database, on the RTL
+before the skid buffer's slot load changed, and were not measured again.
 
 Pins
 ----
@@ -360,8 +362,8 @@ results, the record Power on the synthesized netlists (sections Results and Rout
 Open items
 ----------
 
-The following are not signed off at the top (top run 21b after its second ECO round, whole
-sign-off run). The README's Open section gives their causes.
+The following are not signed off at the top (top run 22a after its ECO, whole sign-off run). The
+README's Open section gives their causes.
 
 .. list-table::
    :header-rows: 1
@@ -370,18 +372,20 @@ sign-off run). The README's Open section gives their causes.
    * - Check
      - Result
    * - setup, func, SS
-     - -121.6 ps at 82 endpoints, the rename scoreboard's look-ups into the steering and crossbar
-       ready registers; TT and FF pass
+     - -74.3 ps at 124 endpoints, S1's load enable into S1's micro-op flops; TT and FF pass
    * - hold, shift
-     - -36.7 ps at TT (SS -36.0, FF -35.2), ``rst_n`` into the reset synchronizer's first stage
+     - -14.2 ps at FF (SS -2.6, TT -11.3), ``hwdata[7]`` into the fabric register
+       ``cluster_enable[7]``
    * - slew
-     - over 0.32 ns at 34 pins at SS, 0.573 ns at worst
+     - over 0.32 ns at 7 pins at SS, 0.363 ns at worst
+   * - clock slew, TT
+     - 77.2 ps against 60 ps at 6 fabric clock pins of one leaf
    * - two-cluster power
-     - 70.0% of full load against 40% (power 2)
+     - 70.0% of full load against 40% (power 2), 69.8% in power 4 (top run 21b)
 
-Functional hold passes at every corner, and capacitance, clock skew, port skew and clock slew
-pass. Timed flat with the tile's netlist and the flow's extraction (flat 5), setup misses by 84.5 ps
-and hold by 5.9 ps at the slow corner, and hold by 12.7 ps at the fast corner (the rename inputs
-into the skid buffer, against the flat session's own reference clock arrival). The bench never raises ``test_mode``, so
+Functional hold passes at every corner, and capacitance, clock skew and port skew pass. Timed flat
+with the tile's netlist and the flow's extraction (flat 7), setup misses by 74.3 ps at the slow
+corner and hold by 5.7 ps at the fast corner (the rename inputs into the skid buffer, against the
+flat session's own reference clock arrival). The bench never raises ``test_mode``, so
 the test clock and reset bypass are covered only by the scan shift simulation. In every scan chain a synchronizer's first stage is followed by its own
 second stage.

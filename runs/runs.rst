@@ -820,3 +820,94 @@ over all layers. Area is the die. The records beside this table give the reports
      - 0 after 14 iterations (router and deck)
      - 295.056 x 147.150
      - moosomin_dq_run21.rst
+   * - top 22a
+     - RTL of commit 318e694 (skid slot enable from ``rename_ready``), committed flow, tile run 9's views
+     - global route, no overflow
+     - -61.5 (global routes, unrepaired)
+     - -1,928.3
+     - -18.7
+     - 0
+     - not run
+     - 295.056 x 147.150
+     - moosomin_dq_run22.rst
+   * - top 22a, routed
+     - top 22a's global route detail-routed at 8 threads (1 h 21 min), whole sign-off before any ECO
+     - routed and finished, no ECO
+     - -129.21 on sign-off's extraction
+     - sign-off: 304 endpoints, -13,370
+     - -22.28 (FF); shift -63.40 (SS, scan_en)
+     - 0
+     - 0 after 17 iterations (router and deck)
+     - 295.056 x 147.150
+     - moosomin_dq_run22.rst
+   * - top 22a, ECO
+     - ECO of commit 318e694 on top 22a's routed database against sign-off's extraction (10,618 nets
+       rerouted, 38 min in all), whole sign-off
+     - routed and finished
+     - -74.28 on sign-off's extraction (+25.26 on the ECO's estimates)
+     - sign-off: 124 endpoints, -2,310
+     - func passes; shift -14.17 (FF, hwdata[7])
+     - 0
+     - 0 after 10 iterations (router and deck)
+     - 295.056 x 147.150
+     - moosomin_dq_run22.rst
+   * - top 22b
+     - 22a with 267 steering registers fixed east of the ready bits (a scratch copy of the placement script)
+     - global route, no overflow
+     - -432.0 (global routes; -105.0 placed)
+     - -86,891.0
+     - -87.5
+     - 0
+     - not run
+     - 295.056 x 147.150
+     - moosomin_dq_run22.rst
+   * - top 22c
+     - 22b with the skid buffer's tag fields fixed west of the ready bits
+     - placement, stopped
+     - -222.9 (placed, ideal clocks)
+     - -53,269.2
+     - +19.2 (placed)
+     - not run
+     - not run
+     - 295.056 x 147.150
+     - moosomin_dq_run22.rst
+   * - top 22d
+     - 22a with S1's micro-ops in a third skid slot (not committed)
+     - placement, stopped
+     - -421.1 (placed, ideal clocks)
+     - -81,153.1
+     - +14.5 (placed)
+     - not run
+     - not run
+     - 295.056 x 147.150
+     - moosomin_dq_run22.rst
+   * - top 22e
+     - 22d with S1's source fields in flops of their own (not committed)
+     - global route, no overflow
+     - -262.6 (global routes, unrepaired)
+     - -2,368.9
+     - -6.4
+     - 0
+     - not run
+     - 295.056 x 147.150
+     - moosomin_dq_run22.rst
+   * - top 22f
+     - 22e with 396 look-up source registers fixed around the ready bits
+     - global route, overflow after 30 rounds and a restart (GRT-0273), stopped
+     - +13.8 after the tree
+     - 0 after the tree
+     - +6.5 after the tree
+     - not converged
+     - not run
+     - 295.056 x 147.150
+     - moosomin_dq_run22.rst
+   * - top 22g
+     - 22a with steering's per-tile state (176 flops) fixed in the spine's outer rows
+     - global route, no overflow
+     - -287.2 (global routes, unrepaired)
+     - -16,682.5
+     - -151.0
+     - 0
+     - not run
+     - 295.056 x 147.150
+     - moosomin_dq_run22.rst

@@ -12,25 +12,22 @@ The design is **not signed off**. The tile is signed off: rebuilt from an empty 
 the committed scripts, on a new machine as before (tile run 9, which repeats tile run 8 and its
 ECO, "tile ECO 4", to the last digit), it gives **SIGNOFF PASS dq_tile** in a whole `signoff run`
 (27 checks, recorded in runs/signoff.csv with the installed sign-off tool's power figure). The top
-is not. Its input stage changed after top run 11 (commit 57abbf3): every transferred group now
-passes the skid buffer, which took the rename inputs out of S1's cycle and makes the ready latency
-7 cycles in every case. Its latest routed database is top run 21b after two ECO rounds, made by
-the flow as now committed, with two changes that took the register tree's detour away: the
-tree's non-leaf nets are routed alone first and keep those guides, and M4 and M6 give the global
-route more of their tracks (runs/moosomin_dq_run20.rst and runs/moosomin_dq_run21.rst). Its
-whole `signoff run` gives **SIGNOFF FAIL** with 27 checks passing (drc, lvs, routing, clocks, ir,
-equiv, gatesim, rtl and mutants among them): setup at SS misses by 121.6 ps (82 endpoints; TT
-and FF pass), shift-mode hold by 36.7 ps at one reset input, slew is over its limit at 34 pins,
-and `record` fails because the recorded top is run 9; functional hold passes at every corner.
-Before any ECO the same database missed setup by 58.9 ps, functional hold by 6.4 ps and
-shift-mode hold by 50.2 ps. The ECO rounds mend most endpoints and make the worst setup path
-worse, because the rename scoreboard's look-up trees run 100 to 130 um along the 10 um spine and
-their routes climb over the tiles at two to three times their placement estimate, which the
-ECO's repair cannot see; the next step for setup is in the placement or the RTL, not another
-ECO round. Top run 18b, whose tree the global router had rerouted around the spine, missed setup
-by 278.4 ps before any ECO.
+is not. Its latest routed database is top run 22a after one ECO round, on the RTL of commit
+318e694, in which the skid buffer's free slot loads whenever `rename_ready` is high, so that its
+584 enables no longer wait for the late `rename_valid` (runs/moosomin_dq_run22.rst). Its whole
+`signoff run` gives **SIGNOFF FAIL** with 25 checks passing (drc, lvs, routing, ir, equiv,
+gatesim, rtl, bench and mutants among them): setup at SS misses by 74.3 ps (124 endpoints, S1's
+load enable into S1's micro-op flops; TT and FF pass), shift-mode hold by 14.2 ps at one AHB-Lite
+input, slew is over its limit at 7 pins, the clock slew at typical is over at 6 fabric clock pins
+of one leaf, and `record` fails because the recorded top is run 9; functional hold passes at every
+corner. The ECO took setup from -129.2 ps to -74.3 ps, against top run 21b's -58.9 ps before and
+-121.6 ps after its two ECO rounds. The remaining misses start in steering, which placement puts
+at x = 190 to 225 um beside the per-tile state that ranks the tiles, and fan out to S1's 288
+micro-op flops in both strips; fixing steering's registers in the spine (runs 22b, 22f and 22g)
+made the global routes worse each time, and keeping S1's micro-ops in a third skid slot (run
+22e) removed the fan-out but sent the look-up trees across the tile rows, so neither was kept.
 
-![Routed top (top run 21b after its second ECO round): M7 north over the tiles, M6 along the strips and the spine](runs/moosomin_dq_routed.png)
+![Routed top (top run 22a after its ECO): M7 north over the tiles, M6 along the strips and the spine](runs/moosomin_dq_routed.png)
 
 ## Targets and results
 
@@ -43,7 +40,7 @@ the flow of commit 17c050f, and its sign-off read the RTL and bench of commit 57
 the RTL of commit 57abbf3, and top run 14 those of commit e0f3418 on the same RTL (runs 12a, 13, 14b and
 15 to 16 were trials on copies of these scripts, runs/moosomin_dq_run14.rst). Top runs 17 and 18a
 ran copies of the scripts that commit 968d364 put in the flow (pin map, ready bits), and runs 18
-and 18b those of commit 968d364 itself, on the same RTL; run 18b's detailed route and its whole `signoff run` (before any ECO) ran the files of commit a71256c, to which commit 221d200 adds only an option of the global route that is off by default. Top runs 19a to 19c ran that global route with the option set. Tile run 9 ran the files of commit ede04e7; top run 20 ran copies of those scripts on early tile views, and top run 21 the files of commit 136a9d1 (run 21b with the M4 and M6 adjustments that are now grt.tcl's defaults, set then through an option since removed). Run 21b's first ECO round ran the ECO of commit c39e3ad, and its second round, made with `make moosomin_dq-eco moosomin_dq_routed=eco1` on the first round's database, the files of commit 01e441e. "Flat 5" is the flat timing script on that second round with tile ECO 4, and "power 4" the power script on the routed netlists of tile ECO 4 and that second round. "Flat 4" is the flat timing script on top run 11 with tile ECO 4. "Top ECO 2" is the second ECO round on top run 8, made before the RTL change, "flat 3"
+and 18b those of commit 968d364 itself, on the same RTL; run 18b's detailed route and its whole `signoff run` (before any ECO) ran the files of commit a71256c, to which commit 221d200 adds only an option of the global route that is off by default. Top runs 19a to 19c ran that global route with the option set. Tile run 9 ran the files of commit ede04e7; top run 20 ran copies of those scripts on early tile views, and top run 21 the files of commit 136a9d1 (run 21b with the M4 and M6 adjustments that are now grt.tcl's defaults, set then through an option since removed). Run 21b's first ECO round ran the ECO of commit c39e3ad, and its second round, made with `make moosomin_dq-eco moosomin_dq_routed=eco1` on the first round's database, the files of commit 01e441e. Top run 22a ran the files of commit 318e694 through its ECO (its placement with a block of trial code in the placement script, switched off), on the variant `v0` of the build, and its sign-off those of commit 07d4d8a, which changes only the flat timing script; its trial runs 22b to 22g ran copies of the scripts and RTL described in runs/moosomin_dq_run22.rst. "Flat 7" is the flat timing script of commit 07d4d8a on run 22a's ECO with tile ECO 4, and "power 5" `make power-synth` on run 22a's synthesized netlists, and "power 6" the power script on the routed netlists of tile ECO 4 and run 22a's ECO. "Flat 5" is the flat timing script on run 21b's second round with tile ECO 4, and "power 4" the power script on the routed netlists of tile ECO 4 and that second round. "Flat 4" is the flat timing script on top run 11 with tile ECO 4. "Top ECO 2" is the second ECO round on top run 8, made before the RTL change, "flat 3"
 the flat timing script on top run 9 with the signed-off tile, "power 3" `make power-synth` on the
 synthesized netlists of top runs 11 and 12 (before and after the input stage's change), "power 2"
 the power script on the
@@ -52,8 +49,8 @@ RTL changes measured on the synthesized netlists.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Core clock 800 MHz, setup at SS with 5% OCV | slack not negative at sign-off | tile +13.8 ps; **top -121.6 ps** on run 21b after its second ECO round (82 endpoints, the rename scoreboard's look-ups into S1's ready bits; TT +44.9 ps, FF +132.8 ps), -119.6 ps after the first round (40 endpoints) and -58.9 ps before any ECO (191 endpoints), the best figure; -278.4 ps on run 18b (1,051 endpoints, no ECO, S1's ready bits clocked late by the tree's detour); before the input stage's change -84.4 ps (run 11, 38 endpoints, no ECO); flat -84.5 ps on run 21b's second round with the flow's extraction | tile ECO 4 and tile run 9, top runs 21b, 18b and 11, flat 5 |
-| Hold | slack not negative | tile +9.8 ps; top functional hold passes at every corner after run 21b's second ECO round (+13.4 ps at FF); **-36.7 ps** in shift mode at TT (rst_n into the reset synchronizer's first stage, 1 to 3 endpoints); before any ECO -6.4 ps (func, FF) and -50.2 ps (shift, scan_en); run 18b -125.1 ps (func, SS), no ECO; flat on run 21b's second round **-5.9 ps** at slow and **-12.7 ps** at fast (237 endpoints, rename inputs into the skid buffer against the flat session's own reference clock arrival) | tile ECO 4 and tile run 9, top runs 21b and 18b, flat 5 |
+| Core clock 800 MHz, setup at SS with 5% OCV | slack not negative at sign-off | tile +13.8 ps; **top -74.3 ps** on run 22a after its ECO (124 endpoints, S1's load enable into S1's micro-op flops; TT and FF pass), -129.2 ps on run 22a before it (304 endpoints); run 21b -58.9 ps before any ECO (191 endpoints), the best figure, and -121.6 ps after its second ECO round; -278.4 ps on run 18b (no ECO); flat -74.3 ps on run 22a's ECO with the flow's extraction | tile ECO 4 and tile run 9, top runs 22a, 21b and 18b, flat 7 |
+| Hold | slack not negative | tile +9.8 ps; top functional hold passes at every corner after run 22a's ECO (-22.3 ps at FF before it); **-14.2 ps** in shift mode at FF (hwdata[7] into the fabric register `cluster_enable[7]`, 1 to 5 endpoints), rst_n's and scan_en's shift-mode hold mended (-63.4 ps before the ECO); run 21b after its second round -36.7 ps (shift, rst_n); flat on run 22a's ECO +2.7 ps at slow and **-5.7 ps** at fast (39 endpoints, rename inputs into the skid buffer against the flat session's own reference clock arrival) | tile ECO 4 and tile run 9, top runs 22a and 21b, flat 7 |
 | Micro-ops accepted per cycle | 4 | 4.0 (`accept_rate`) | bench, `workload` |
 | Drained per tile per cycle | 2 | 2.0 (`drain_rate_per_tile`) | bench, `drain_burst` |
 | Ready micro-op, port to drain | at most 8 cycles | 7 in every case (`ready_latency_cycles`; 6 with an open block gate before commit 57abbf3) | bench, `latency` |
@@ -61,52 +58,50 @@ RTL changes measured on the synthesized netlists.
 | Top channels | at most 10 um | west 9.936, spine 9.990, strips 9.990 um; gaps 5.184 um | top 6 |
 | Tile outline (`die_area_um2` goal) | 67.392 x 58.590 um for 62% utilization, at most 3,949.0 um2 | 67.392 x 58.590 um, 3,948.5 um2 | tile 7 |
 | Top outline (`die_area_um2` goal) | 295.056 x 147.150 um, channels of at most 10 um, at most 43,418.0 um2 | 295.056 x 147.150 um (2.01:1), 43,417.5 um2 | top 6 |
-| SLVT share | at most 35% of cells | tile 7.0% of 19,069, top 18.9% of 25,473 (floorplan check on the routed databases) | tile ECO 4, top run 21b's second ECO round |
-| Routing | no overflow, no violation | tile 0 and 0 (7,207 nets rerouted, seven iterations); top 0 overflow, 0 violations after 14 iterations (run 11) and after 13 iterations (run 18b, the changed top); **top run 12 stopped at the global route with 134 overflow**; top run 14 (west channel blocked beside the tile rows) 0 overflow after 23 iterations; top run 17 (pins held, ready bits fixed) 0 overflow after 28 iterations, which run 18b repeats and detail-routes; on this machine's router the same tree no longer converges with those settings (top run 21a), and with M4 and M6 given more tracks it converges after 11 rounds (top run 21b), and detail-routes with no violation after 22 iterations, its ECO rounds after 22 and 14 | tile ECO 4 and tile run 9, top runs 11, 12, 14, 17, 18b, 21a and 21b |
-| Idle power | at most 18% of full load | 14.5% (routed netlists with their parasitics, runs/power_routed.rst); 14.7% (routed, before the RTL change); 12.6% (synthesized, with and without the input stage's change) | power 4, power 2, power 3 |
-| Two clusters at full rate | at most 40% of full load | **69.8%, missed** (routed netlists with their parasitics: 24.857 of 35.615 mW); 70.0% before the RTL change (routed); 69.2 to 72.5% in three attempts, 68.6% with the input stage's change (synthesized); 48.0% would remain with no rate-proportional energy at all | power 4, power 2, power attempts, power 3 |
-| Static IR drop at 1.25x full load | at most 3% per rail (0.8% tile, 1.6% top) | at full-load power, tile 0.18% VDD, 0.16% VSS and top 0.51% VDD, 0.59% VSS (`make ir-map` on the sign-off runs' analyses); at 1.25 times, by linear scaling, tile 0.23% and 0.21%, top 0.64% and 0.74%; maps in runs/ | tile ECO 4, top run 21b's second ECO round |
-| Mutants | 26 of 30, and 14 of 20 in control logic | top draw 29 of 30 and 16 of 20; tile draw 30 of 30 and 15 of 20 with the tile's own bench, 29 and 14 without it (a release counts only the latter) | top 8, tile ECO, tile bench |
+| SLVT share | at most 35% of cells | tile 7.0% of 19,069, top 15.8% of 24,804 (floorplan check on the routed databases) | tile ECO 4, top run 22a's ECO |
+| Routing | no overflow, no violation | tile 0 and 0 (7,207 nets rerouted, seven iterations); top run 22a 0 overflow, 0 violations after 17 iterations and its ECO after 10 (10,618 nets rerouted); top run 21b 0 overflow after 11 rounds with M4 and M6 given more tracks, 0 violations after 22 iterations, its ECO rounds after 22 and 14; **top run 12 stopped at the global route with 134 overflow**, **top run 22f with overflow after 30 rounds**; runs 11, 14, 17 and 18b routed without overflow (records in runs/) | tile ECO 4 and tile run 9, top runs 22a, 22f, 21b, 12 |
+| Idle power | at most 18% of full load | 14.6% (routed netlists with their parasitics, top run 22a's ECO); 14.5% on run 21b's second round; 12.6% (synthesized, before and after the slot load change) | power 6, power 4, power 5 |
+| Two clusters at full rate | at most 40% of full load | **69.6%, missed** (routed netlists with their parasitics: 24.501 of 35.180 mW); 69.8% on run 21b's second round; 69.2 to 72.5% in three attempts, 68.6% synthesized; 48.0% would remain with no rate-proportional energy at all | power 6, power 4, power attempts, power 5 |
+| Static IR drop at 1.25x full load | at most 3% per rail (0.8% tile, 1.6% top) | at full-load power, tile 0.18% VDD, 0.16% VSS and top 0.58% VDD, 0.63% VSS (`make ir-map` on sign-off's analyses); at 1.25 times, by linear scaling, tile 0.23% and 0.21%, top 0.73% and 0.79%; maps in runs/ | tile ECO 4, top run 22a's ECO |
+| Mutants | 26 of 30, and 14 of 20 in control logic | top draw 29 of 30 and 16 of 20 (run 22a's sign-off, the draw of the changed RTL); tile draw 30 of 30 and 15 of 20 with the tile's own bench, 29 and 14 without it (a release counts only the latter) | top 22a, tile ECO, tile bench |
 | Coverage | 90% of lines and branches | top 100% of lines, 98.0% of branches; tile instance 98.5% and 91.5% with the test clock arm excluded | top 8, tile 7 |
-| Clocks | skew and port skew from sign-off | tile passes; top passes on run 21b before and after its ECO rounds (port skew 22.7 ps at SS against 62.5, clock slew 22.8 ps against 60), the tree routed first; run 18b had port skew 135.0 ps against 62.5 at 42 of 609 port registers at SS | tile ECO 4, top runs 21b and 18b |
-| Cells | planned 23,000 a tile, 15,000 top, 199,000 placed | 15,402 a tile and 21,479 top at placement (taps included), 144,695 in all; after routing and the ECOs 19,069 a tile and 25,473 top, 178,025 in all | tile 7, top run 9, tile ECO 4, top run 21b's second ECO round |
-| Sign-off | SIGNOFF PASS at both levels | **tile: SIGNOFF PASS** (27 checks, recorded again on tile run 9 with the installed tool's power figure, 2.311 mW against 2.387 mW); **top: SIGNOFF FAIL** on run 21b after its second ECO round, 27 checks pass (drc, lvs, rtl, routing, crossings, clocks, ir, power, equiv, gatesim and mutants among them); slack and electrical open, `record` off the recorded run 9 (not recorded) | tile run 9, top run 21b |
+| Clocks | skew and port skew from sign-off | tile passes; top run 22a after its ECO: **clock pin slew 77.2 ps at TT against 60** at 6 fabric clock pins of one leaf (`u_control.read_select`, 75 um from its leaf buffer), every other clock item passes; run 21b passed every clock item before and after its ECO rounds | tile ECO 4, top runs 22a and 21b |
+| Cells | planned 23,000 a tile, 15,000 top, 199,000 placed | 15,402 a tile and 21,479 top at placement (taps included), 144,695 in all; after routing and the ECOs 19,069 a tile and 24,804 top, 177,356 in all | tile 7, top run 9, tile ECO 4, top run 22a's ECO |
+| Sign-off | SIGNOFF PASS at both levels | **tile: SIGNOFF PASS** (28 checks in a whole run after the input stage's RTL change, on the same tile ECO 4 database; recorded on tile run 9 with the installed tool's power figure, 2.311 mW against 2.387 mW); **top: SIGNOFF FAIL** on run 22a after its ECO, 25 checks pass (drc, lvs, rtl, routing, crossings, ir, power, equiv, gatesim and mutants among them); slack, electrical and clocks open, `levels` failed in that run because the tile's sign-off ran beside it and passes on its own afterwards, `record` off the recorded run 9 (not recorded) | tile ECO 4, top run 22a |
 
 ## Open
 
-- **Top setup: -121.6 ps at SS** on top run 21b after its second ECO round (82 endpoints, the
-  rename scoreboard's look-ups into S1's and S2's ready bits; TT and FF pass), -119.6 ps after its
-  first round (40 endpoints) and -58.9 ps before any ECO (191 endpoints), which stays the best
-  figure. Three attempts at it by ECO are recorded (runs/moosomin_dq_run21.rst): the two rounds,
-  and a trial that scaled the wire estimates by the ratio measured between extraction and
-  estimate (1.26 to 1.45 at the median in the channels), whose repair read -124.9 ps and was not
-  routed. The cause: the look-up trees run 100 to 130 um along the 10 um spine, and their routes
-  climb over the tiles on M6 and M7 (`_03567_`: 10.8 fF estimated, 24.9 fF extracted), so a net
-  that repair changes is re-estimated from its placement, read as mended, and routed the long way
-  again; the ECO read +11.7 and +2.5 ps after its two repairs. The two worst ready bits' fan-in joins all 256
-  scoreboard ports at the west edge with per-tile state (ranks, credits, warm) spread along the
-  spine to the last tile (1,227 and 2,144 cells from x = 0 to 276 um). The next step is in the
-  placement of the look-ups against the scoreboard's west-edge ports, or in the RTL (a pipeline stage in the
-  look-ups, which costs a cycle of ready latency, 7 of the 8 allowed today), not another ECO
-  round. Before that, top run 18b missed by 278.4 ps because the global router rerouted the
-  register tree's upper nets over the tile rows (runs/moosomin_dq_run19.rst); the flow now routes
-  the tree's 62 non-leaf nets alone first and keeps those guides (`TOP_CLOCK_FIRST`), and gives
-  M4 and M6 more of their tracks, without which this machine's router no longer converged on the
-  tree (top run 21a). Run 21b's core registers are clocked as the tree step estimated, and every
-  clock item of sign-off passes on it. Its detailed route needed 22 iterations (1 h 58 min), most
-  of the late ones in one spot of the spine at x = 105 to 125 um, where the trees' first buffers
-  stand.
-- **Top hold**: functional hold passes at every corner after the second ECO round (+13.4 ps at
-  FF). Shift-mode hold misses by **36.7 ps at TT** at `rst_n` into the reset synchronizer's first
-  stage (1 to 3 endpoints): the functional constraints except that path from hold, and the ECO's
-  shift pass reads them with test_mode high, so it does not repair it. The second round mended
-  scan_en's shift-mode hold (-58.1 ps after the first round) by giving scan_en sign-off's
-  shift-mode budget in that pass (`DQ_ECO_SCAN_EN_BUDGET`). Reading sign-off's shift-mode
-  constraints in the ECO's shift pass would cover both, and was not done.
-- **Top slew** after the second ECO round: over 0.32 ns at 34 pins at SS (0.573 ns at worst,
-  _21549_/B2), the far loads of the same look-up trees and of single crossbar nets of 90 to 130 um;
-  capacitance passes. Before any ECO 160 pins and one capacitance pin; run 18b had 485 and 10.
-- `record` fails on run 21b because runs/signoff.csv records top run 9; no top since has been
+- **Top setup: -74.3 ps at SS** on top run 22a after its ECO (124 endpoints; TT and FF pass),
+  -129.2 ps before it (304 endpoints). Top run 21b's -58.9 ps before any ECO stays the best
+  figure. The misses are S1's load enable: steering decides it late in its cycle and it fans out
+  to S1's 288 micro-op flops. Placement puts steering at x = 190 to 225 um, beside the per-tile
+  state that ranks the tiles, while S1's flops lie in both strips from x = 20 to 200 um, so the
+  detailed routes of the enable's buffer tree took the path from -61.5 ps on the global routes to
+  -129.2 ps. Run 22a's RTL change took the skid buffer's 584 enables off the late `rename_valid`
+  (107 endpoints at -57.3 ps in run 21b), and none of them misses now. Three kinds of attempt
+  on the rest are recorded (runs/moosomin_dq_run21.rst and runs/moosomin_dq_run22.rst): three ECO
+  rounds on run 21b, whose repair of the look-up trees did not hold after their routes; steering's
+  registers fixed in the spine (runs 22b, 22f, 22g), which shortened the paths at placement and
+  lengthened the global routes (-432.0, overflow, -287.2 ps); and S1's micro-ops kept in a third
+  skid slot so that S1's load moves pointers (run 22e), which removed the fan-out (6 endpoints at
+  -43.2 ps) but sent the look-up trees across the tile rows (-262.6 ps). A next step would combine
+  that RTL with a placement that keeps the look-up trees in the spine, judged at the global route.
+- **Top hold**: functional hold passes at every corner after run 22a's ECO. Shift-mode hold
+  misses by **14.2 ps at FF** at `hwdata[7]` into the fabric register `cluster_enable[7]` (1 to 5
+  endpoints), an AHB-Lite input that test_mode puts on the core clock. The ECO's shift pass now
+  lifts the functional hold exception on `rst_n` and gives scan_en its shift budget, which mended
+  both (-63.4 ps before the ECO, and -36.7 ps at `rst_n` after run 21b's second round).
+- **Top slew** after run 22a's ECO: over 0.32 ns at 7 pins at SS (0.363 ns at worst, at the input
+  buffer `input580`); capacitance passes. Before the ECO 149 pins.
+- **Top clock slew**: 77.2 ps at TT against 60 ps at 6 fabric clock pins of one leaf, the AHB-Lite
+  read selection flops, which placement put 75 um east of their leaf buffer in the north strip.
+  The ECO splits clock loads only above 80% of the 320 ps data slew limit, so it left them.
+  Run 21b passed every clock item.
+- In run 22a's whole sign-off the tile's sign-off ran at the same time, so `levels` found no tile
+  report (it passes on its own afterwards) and the power check counted the tiles as 0 mW (the
+  run's power figure, 8.89 mW, leaves them out). The power and IR items were run again on their
+  own once the tile's report stood (see runs/moosomin_dq_run22.rst).
+- `record` fails on run 22a because runs/signoff.csv records top run 9; no top since has been
   recorded, since none is signed off.
 - Top run 18b's whole sign-off had failed `equiv` and `gatesim` against a stale synthesized
   netlist of the `base` variant (top run 11's); with `base` synthesized again both passed, and on
@@ -128,14 +123,13 @@ RTL changes measured on the synthesized netlists.
   separate targets (tile run 8 and tile ECO 4, and again tile run 9). In tile run 9 the installed
   openroad ended with signal 11 as it exited after the ECO script had written both of its results;
   the ECO step now stands in that case only when the script printed its last line (`eco: done`),
-  and the cause inside openroad was not traced. On top run 21b's second ECO round, the scripts of
-  `make signoff` ran one by one: the whole sign-off run, flat timing (failed: -84.5 ps setup and
-  -5.9 ps hold at slow, +162.1 ps setup and -12.7 ps hold at fast), the top's scan shift (passed, 8
-  chains), power of the three workloads (two-cluster target missed), the floorplan check (SLVT
-  18.9%, channels within 10 um), the IR maps and the hand-off (built and read back), all recorded
-  in runs/moosomin_dq_run21.rst and runs/power_routed.rst. The tile's scan shift on tile ECO 4
-  (2 chains of 1,330 flops), the four-state reset simulation (on the RTL) and the tile's floorplan
-  checks (placed: 61.6% utilization, SLVT 7.7%; routed: SLVT 7.0%) passed beside them.
+  and the cause inside openroad was not traced. On top run 22a's ECO the scripts of `make signoff`
+  ran one by one: the whole sign-off runs of both levels, flat timing (flat 7: -74.3 ps setup at
+  slow, -5.7 ps hold at fast), the top's scan shift (passed, 8 chains of 2,900 to 2,907 flops),
+  the floorplan check (SLVT 15.8%, channels within 10 um), the hand-off, the IR maps and power of
+  the three workloads, and the four-state reset simulation on the changed RTL (passed), each with
+  its result in runs/moosomin_dq_run22.rst. The tile's scan shift and floorplan checks were not run
+  again, since the tile's database did not change.
 - The router cut two tile nets and 24 top nets inside their own pins, which made the ECO's
   incremental route stop with DRT-1231. The ECO now reroutes those nets, and the tile's ECO route
   is incremental: on tile run 8 it rerouted 7,207 nets without a stop, in 1 h 47 min, no faster
