@@ -87,7 +87,10 @@ module moosomin_dq
   logic [LANES-1:0][1:0] s1_lookup;
   logic next_available;
   logic [LANES-1:0] next_valid;
-  logic [LANES-1:0][UOP_BITS-1:0] next_uop;
+  // The next group stays a net of its own through synthesis, so that S1's load enable, which
+  // steering decides late in its cycle, meets it only at the select of each S1 flop's load
+  // multiplexer and not inside the skid buffer's read selection as well.
+  (* keep *) logic [LANES-1:0][UOP_BITS-1:0] next_uop;
   logic [LANES-1:0][1:0] next_lookup;
   logic skid_occupied_next;
 
