@@ -789,7 +789,10 @@ their figure, as ``FIGURE NAME VALUE``.
 The tile also has a testbench of its own, ``dq_tile_tb``, which drives its ports directly. Its one
 run, ``reset_history``, covers a case that the top cannot reach, because steering sends micro-ops
 only to warm tiles. A tile is reset while a producer's tag is in its history, once after ``enable``
-has fallen and once with ``enable`` falling at the reset. Two micro-ops are then written to the
+has fallen and once with ``enable`` falling at the reset, each with a reset of 8 cycles, and then
+once more with ``enable`` falling in the grant cycle and a reset of 2 cycles. The history's clock
+gate is open during reset, so a long reset shifts the tag out of the history even if its valid
+bits missed their reset, and only the short one shows that fault. Two micro-ops are then written to the
 cold tile, one waiting on that tag and one on tag 0, which the local buses carry during reset. Each
 must drain exactly 4 cycles after its tag is presented at a result port. In every cycle the run
 also checks ``warm`` against its rule, ``drain_valid`` against ``credit_return`` of the cycle

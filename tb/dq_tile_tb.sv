@@ -8,6 +8,7 @@ module dq_tile_tb;
   localparam int WAKEUP = WAKEUP_BITS;
   localparam int PAYLOAD = PAYLOAD_BITS;
   localparam int RESET_CYCLES = 8;
+  localparam int SHORT_RESET_CYCLES = 2;
   localparam int QUIET_CYCLES = 12;
 
   typedef struct packed {
@@ -203,7 +204,7 @@ module dq_tile_tb;
   // a producer's tag is in the history when the tile is reset, with the tile
   // disabled before the reset or in it. Writes to the cold tile after the reset
   // must still wait for their tags
-  task automatic reset_history(logic disable_first);
+  task automatic reset_history(logic disable_first, int reset_cycles, int disable_after = 2);
     logic [7:0] stale = disable_first ? 8'h4d : 8'h6a;
     logic [UOP-1:0] producer;
     logic [UOP-1:0] consumer0;
@@ -219,15 +220,17 @@ module dq_tile_tb;
     expect_drain(0, producer, start + 5, start + 5);
     write(producer, 2'b11);
     if (disable_first) begin
-      // disabled after the grant, so the history stops with the tag in it
-      wait_cycles(2);
+      // disabled after the grant, so the history stops with the tag in it. Disabled
+      // at once, the warm flop and the registered gate enable still clock the history
+      // in the grant cycle, which leaves the tag in its newest slot
+      wait_cycles(disable_after);
       enable = 0;
       wait_drained();
       wait_cycles(8);
     end else begin
       wait_cycles(4);
     end
-    reset_tile(RESET_CYCLES);
+    reset_tile(reset_cycles);
     wait_drained();
     wait_cycles(3);
 
@@ -274,9 +277,13 @@ module dq_tile_tb;
     case (test_name)
       "reset_history": begin
         note("tile disabled before the reset");
-        reset_history(1);
+        reset_history(1, RESET_CYCLES);
         note("tile reset while enabled");
-        reset_history(0);
+        reset_history(0, RESET_CYCLES);
+        // the history gate is open in reset, so a long reset shifts the tag out even when
+        // the valid bits miss their reset. Two reset cycles move the newest slot two places
+        note("tile disabled before a short reset");
+        reset_history(1, SHORT_RESET_CYCLES, 0);
       end
       default: fail({"unknown test ", test_name});
     endcase
