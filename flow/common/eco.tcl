@@ -56,6 +56,42 @@ foreach net [[ord::get_db_block] getNets] {
   lappend candidates [get_nets $name] BUFx4_ASAP7_75t_L
 }
 
+# With DQ_ECO_CLOCK_PIN_SLEW (ps) set, register clock pins that see more slew than that at the
+# slowest corner loaded are split off their clock net as well, since sign-off holds them to 60 ps
+# at TT, and the 80% rule above is for data slew. On top run 22a after its ECO, one fabric clock
+# leaf at x = 50.7 um drove four AHB-Lite read selection flops 75 um away at 77.2 ps (sign-off, TT)
+# and 80.7 ps (the slow corner on the flow's extraction).
+# Only the pins over the threshold leave the net, in groups as above, each behind a buffer beside
+# the group, so that the leaf buffer drives the long wire and the new buffer only its group; the
+# clock's other loads and the tree's buffers stay where they are. Placed halfway between the leaf
+# buffer and the group, as first written, the weaker buffer drove 32 to 43 um to its flops and
+# read 106 ps on top run 23a's first ECO. The block clock gate is left out: a buffer ahead of
+# it would move the whole gated tree (its pin read 59.1 ps at the slow corner on run 22a's ECO, and
+# sign-off passed it at TT).
+set clock_splits {}
+foreach net [[ord::get_db_block] getNets] {
+  if {![info exists ::env(DQ_ECO_CLOCK_PIN_SLEW)] || $::env(DQ_ECO_CLOCK_PIN_SLEW) eq ""} break
+  set clock_pin_slew $::env(DQ_ECO_CLOCK_PIN_SLEW)
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver ""
+  set over {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+      continue
+    }
+    if {![$iterm isInputSignal]} continue
+    if {![regexp {^(DFF|SDF|DHL|DLL)} [[[$iterm getInst] getMaster] getName]]} continue
+    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    if {[get_property $pin slew_max] <= $clock_pin_slew} continue
+    set location [[$iterm getInst] getLocation]
+    lappend over [list $pin {*}[lmap value $location {ord::dbu_to_microns $value}]]
+  }
+  if {[llength $over] && $driver ne ""} {
+    lappend clock_splits [$net getName] $driver $over
+  }
+}
+
 proc dq_split_groups {loads size} {
   set xs [lmap load $loads {lindex $load 1}]
   set ys [lmap load $loads {lindex $load 2}]
@@ -141,6 +177,23 @@ foreach {name cell worst loads} $heavy {
 }
 puts "eco: $split split buffers"
 
+set clock_split 0
+foreach {name driver over} $clock_splits {
+  set sta_net [get_nets -of_objects [lindex $over 0 0]]
+  foreach group [dq_split_groups $over 12] {
+    set x [expr {([tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]]) / [llength $group]}]
+    set y [expr {([tcl::mathop::+ {*}[lmap load $group {lindex $load 2}]]) / [llength $group]}]
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_full_name $sta_net] \
+      -load_pins [lmap load $group {lindex $load 0}] \
+      -location [list $x $y] \
+      -buffer_name eco_clock_split -net_name eco_clock_split_net
+    incr clock_split
+    puts "eco: [llength $group] clock pins of $name split off at ([format %.1f $x], [format %.1f $y]) um"
+  }
+  dq_fresh_net [get_full_name $sta_net]
+}
+puts "eco: $clock_split clock split buffers"
+
 # Buffers of the barred sizes (*xp*) that an earlier repair left on loaded wires can't be resized,
 # since every size of their class is barred, and top run 8 kept one at 27.5 fF. Those whose output
 # slew passes 100 ps become BUFx4f of the same threshold voltage.
@@ -209,6 +262,11 @@ proc dq_hold_rounds {mode} {
 }
 dq_hold_rounds func
 
+# The block's constraints are written here, before the shift pass adds budgets that OpenSTA can't
+# take off again (an input delay with a reference pin can be neither replaced nor unset), and
+# after every edit that they could name.
+write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
+
 # shift mode
 # With test_mode high, the clock muxes put every domain on the core clock, so the scan hops
 # between domains, which the functional constraints leave untimed, get their hold repair too.
@@ -235,6 +293,23 @@ if {[info exists ::env(DQ_ECO_SCAN_EN_BUDGET)] && $::env(DQ_ECO_SCAN_EN_BUDGET)}
   set reference [at_mean_arrival core_clk]
   puts "eco: scan_en budget $reference"
   set_input_delay {*}$reference -min 0 [get_ports scan_en]
+  report_worst_slack -min
+}
+
+# every input's hold budget in shift mode
+# Sign-off's shift mode gives every input a minimum delay of 0 at the scan clock's mean register
+# arrival. The functional budgets of the AHB-Lite inputs count from the fabric clock, which reaches
+# no register with test_mode high, so their hold paths into the fabric registers, clocked from the
+# core clock in that mode, went untimed here: top run 22a's ECO left hwdata[7] into
+# u_control.cluster_enable[7] at -14.2 ps (sign-off, FF, shift mode). With DQ_ECO_SHIFT_INPUTS = 1
+# every input gets that budget from this pass on, beside its functional ones; they stay in this
+# session only, since the constraints are written above.
+set shift_inputs {}
+if {[info exists ::env(DQ_ECO_SHIFT_INPUTS)] && $::env(DQ_ECO_SHIFT_INPUTS)} {
+  set shift_reference [at_mean_arrival core_clk]
+  set shift_inputs [all_inputs -no_clocks]
+  puts "eco: shift-mode input budget $shift_reference on [llength $shift_inputs] inputs"
+  set_input_delay {*}$shift_reference -min 0 -add_delay $shift_inputs
   report_worst_slack -min
 }
 
@@ -309,18 +384,60 @@ foreach inst [$block getInsts] {
   dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
 }
 set reach [ord::microns_to_dbu 2.0]
+# A cell that only changed its threshold voltage keeps its place and the exact pin shapes of its
+# old master (the kit's flavours differ only in their implant layers), so its nets keep their
+# wires. On top run 23a's first ECO, 142 of 212 resized cells were such swaps, and the 10,732 nets
+# rerouted around every changed cell took setup from -66.9 ps before the edits (+11.1 ps on the
+# repair's estimates) to -149.2 ps after the route.
+proc dq_flavour {master} {
+  regsub {_ASAP7_75t_(L|R|SL)$} $master {} base
+  return $base
+}
+# With DQ_ECO_KEEP_CRITICAL (ps) set, a net on a path with less setup slack than that keeps its
+# wires as a neighbour, and is routed again only when a pin of its own changed. On top run 23a's
+# second ECO the reroute of 9,725 nets, most of them neighbours, gave the look-up trees back longer
+# than their first routes.
+set critical [dict create]
+if {[info exists ::env(DQ_ECO_KEEP_CRITICAL)] && $::env(DQ_ECO_KEEP_CRITICAL) ne ""} {
+  set paths [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 \
+    -slack_max $::env(DQ_ECO_KEEP_CRITICAL)]
+  foreach path $paths {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] ne "output"} continue
+      set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+      if {$net ne "NULL"} {
+        dict set critical [$net getName] 1
+      }
+    }
+  }
+  puts "eco: [dict size $critical] nets on paths under $::env(DQ_ECO_KEEP_CRITICAL) ps of setup slack"
+}
 set touched [dict create]
+set swapped_only 0
 foreach inst [$block getInsts] {
   set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
   set name [$inst getName]
   if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
+  if {[dict exists $before $name] && [lrange [dict get $before $name] 1 end] eq [lrange $now 1 end]
+      && [dq_flavour [lindex [dict get $before $name] 0]] eq [dq_flavour [lindex $now 0]]} {
+    incr swapped_only
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set touched [$net getName] $net
+    }
+  }
   set box [$inst getBBox]
   foreach entry [dict get $rows [$box yMin]] {
     lassign $entry x_min x_max neighbour
     if {$x_max < [$box xMin] - $reach || $x_min > [$box xMax] + $reach} continue
     foreach iterm [$neighbour getITerms] {
       set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}
+          && ![dict exists $critical [$net getName]]} {
         dict set touched [$net getName] $net
       }
     }
@@ -389,7 +506,7 @@ dict for {name net} $touched {
     incr rerouted
   }
 }
-puts "eco: $rerouted nets unrouted for rerouting"
+puts "eco: $rerouted nets unrouted for rerouting, $swapped_only cells changed only their threshold voltage"
 global_route -end_incremental
 
 # A pin that still ends up without an access point has its net unrouted, and the route is run
@@ -437,8 +554,6 @@ dq_global_connect
 check_placement
 
 write_db $::env(RESULTS_DIR)/6_1_fill.odb
-write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
-
 # last line: the results above are complete
 puts "eco: done"
 flush stdout
