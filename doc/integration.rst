@@ -7,12 +7,12 @@ other macros. Rename and the control fabric connect on the west edge, clusters 0
 edge and clusters 4 to 7 on the south edge. The port list, the budgets and the cycle behaviour are
 in the Moosomin-DQ interface document.
 
-The block is not signed off. The tile passes sign-off, and the top misses setup at the slow
-corner, shift-mode hold at one AHB-Lite input, the slew limit and the clock slew limit at one
-clock leaf by the amounts listed under Open items below. The hand-off views are built from the
-routed databases that those sign-off runs read: tile ECO 4 and top run 22a after its ECO, in the
-table of runs. Figures below that name top run 21b come from the earlier top database, on the RTL
-before the skid buffer's slot load changed, and were not measured again.
+The block is not signed off. The tile passes sign-off. The top's latest sign-off (top run 23a,
+before any ECO) misses setup at the slow corner, hold at the fast corner and in shift mode, the
+slew limit and the clock slew limit at one register, by the amounts listed under Open items
+below. The hand-off views are still built from tile ECO 4 and top run 22a after its ECO, the last
+top that went through an ECO. Figures below that name top runs 21b or 22a come from those
+databases and were not measured again on run 23a.
 
 Pins
 ----
@@ -362,8 +362,8 @@ results, the record Power on the synthesized netlists (sections Results and Rout
 Open items
 ----------
 
-The following are not signed off at the top (top run 22a after its ECO, whole sign-off run). The
-README's Open section gives their causes.
+The following are not signed off at the top (top run 23a before any ECO, whole sign-off run).
+The README's Open section gives their causes.
 
 .. list-table::
    :header-rows: 1
@@ -372,19 +372,24 @@ README's Open section gives their causes.
    * - Check
      - Result
    * - setup, func, SS
-     - -74.3 ps at 124 endpoints, S1's load enable into S1's micro-op flops; TT and FF pass
+     - -71.7 ps at 53 endpoints, the scoreboard look-ups into the ready bits and the credit
+       counters
+   * - hold, func, FF
+     - -33.3 ps at 29 endpoints (-8.3 ps at TT), ``has_credit`` into the hold counter strobes
    * - hold, shift
-     - -14.2 ps at FF (SS -2.6, TT -11.3), ``hwdata[7]`` into the fabric register
-       ``cluster_enable[7]``
+     - -75.2 ps at SS, ``scan_en`` into the skid buffer's scan enables
    * - slew
-     - over 0.32 ns at 7 pins at SS, 0.363 ns at worst
+     - over 0.32 ns at 138 pins at SS, 0.436 ns at worst
    * - clock slew, TT
-     - 77.2 ps against 60 ps at 6 fabric clock pins of one leaf
+     - 161.5 ps against 60 ps at one hold counter register
    * - two-cluster power
-     - 70.0% of full load against 40% (power 2), 69.8% in power 4 (top run 21b)
+     - 70.0% of full load against 40% (power 2), 69.6% in power 6 (top run 22a)
 
-Functional hold passes at every corner, and capacitance, clock skew and port skew pass. Timed flat
-with the tile's netlist and the flow's extraction (flat 7), setup misses by 74.3 ps at the slow
+The hand-off database (top run 22a after its ECO) missed setup by 74.3 ps, shift-mode hold by
+14.2 ps, slew at 7 pins and clock slew at 6 fabric clock pins, and passed functional hold.
+
+On run 23a capacitance, clock skew and port skew pass. Timed flat
+with the tile's netlist and the flow's extraction on run 22a's ECO (flat 7), setup misses by 74.3 ps at the slow
 corner and hold by 5.7 ps at the fast corner (the rename inputs into the skid buffer, against the
 flat session's own reference clock arrival). The bench never raises ``test_mode``, so
 the test clock and reset bypass are covered only by the scan shift simulation. In every scan chain a synchronizer's first stage is followed by its own

@@ -911,3 +911,53 @@ over all layers. Area is the die. The records beside this table give the reports
      - not run
      - 295.056 x 147.150
      - moosomin_dq_run22.rst
+   * - top 23a
+     - RTL of commit a47e501 (``next_uop`` kept through synthesis), committed flow at 7 threads, tile run 9's views
+     - global route, no overflow
+     - -32.5 (global routes, unrepaired)
+     - -46.9
+     - -43.9
+     - 0
+     - not run
+     - 295.056 x 147.150
+     - moosomin_dq_run23.rst
+   * - top 23b
+     - 23a with steering's own copy of S1's source fields (72 flops, not committed)
+     - global route, no overflow
+     - -228.9 (global routes, unrepaired)
+     - -3,575.3
+     - -22.2
+     - 0
+     - not run
+     - 295.056 x 147.150
+     - moosomin_dq_run23.rst
+   * - top 23a, routed
+     - top 23a's global route detail-routed at 8 threads (2 h 6 min), whole sign-off before any ECO
+     - routed and finished, no ECO
+     - -71.67 on sign-off's extraction (-67.1 on the flow's)
+     - sign-off: 53 endpoints, -868
+     - -33.34 (FF); shift -75.22 (SS, scan_en)
+     - 0
+     - 0 after 17 iterations (router)
+     - 295.056 x 147.150
+     - moosomin_dq_run23.rst
+   * - top 23a, ECO 1
+     - ECO of commit c38ce64's flow with the shift-mode input budget and the clock pin split (10,732 nets rerouted)
+     - routed and finished, not signed off
+     - -149.2 on the flow's extraction (+11.1 on the ECO's estimates)
+     - -4,300.3
+     - -13.7
+     - 0
+     - 0 after 10 iterations (router)
+     - 295.056 x 147.150
+     - moosomin_dq_run23.rst
+   * - top 23a, ECO 2
+     - ECO 1 with threshold-voltage swaps keeping their wires (9,725 nets rerouted)
+     - detailed route stopped at 16 violations
+     - +11.1 on the ECO's estimates
+     - not read
+     - +20.0 on the ECO's estimates
+     - 0
+     - 16, stopped
+     - 295.056 x 147.150
+     - moosomin_dq_run23.rst

@@ -9,25 +9,23 @@ times, and the top `moosomin_dq` with the input stage, steering, the distributio
 AHB-Lite control slave.
 
 The design is **not signed off**. The tile is signed off: rebuilt from an empty build folder by
-the committed scripts, on a new machine as before (tile run 9, which repeats tile run 8 and its
-ECO, "tile ECO 4", to the last digit), it gives **SIGNOFF PASS dq_tile** in a whole `signoff run`
-(27 checks, recorded in runs/signoff.csv with the installed sign-off tool's power figure). The top
-is not. Its latest routed database is top run 22a after one ECO round, on the RTL of commit
-318e694, in which the skid buffer's free slot loads whenever `rename_ready` is high, so that its
-584 enables no longer wait for the late `rename_valid` (runs/moosomin_dq_run22.rst). Its whole
-`signoff run` gives **SIGNOFF FAIL** with 25 checks passing (drc, lvs, routing, ir, equiv,
-gatesim, rtl, bench and mutants among them): setup at SS misses by 74.3 ps (124 endpoints, S1's
-load enable into S1's micro-op flops; TT and FF pass), shift-mode hold by 14.2 ps at one AHB-Lite
-input, slew is over its limit at 7 pins, the clock slew at typical is over at 6 fabric clock pins
-of one leaf, and `record` fails because the recorded top is run 9; functional hold passes at every
-corner. The ECO took setup from -129.2 ps to -74.3 ps, against top run 21b's -58.9 ps before and
--121.6 ps after its two ECO rounds. The remaining misses start in steering, which placement puts
-at x = 190 to 225 um beside the per-tile state that ranks the tiles, and fan out to S1's 288
-micro-op flops in both strips; fixing steering's registers in the spine (runs 22b, 22f and 22g)
-made the global routes worse each time, and keeping S1's micro-ops in a third skid slot (run
-22e) removed the fan-out but sent the look-up trees across the tile rows, so neither was kept.
+the committed scripts (tile run 9, which repeats tile run 8 and its ECO, "tile ECO 4", to the last
+digit), it gives **SIGNOFF PASS dq_tile** in a whole `signoff run` (28 checks, repeated after the
+tile bench's change of commit c38ce64). The top is not. Its latest signed run is top run 23a before
+any ECO, on the RTL of commit a47e501, which keeps the skid buffer's read selection apart from
+S1's load multiplexer in synthesis (runs/moosomin_dq_run23.rst). Its whole `signoff run` gives
+**SIGNOFF FAIL** with 26 checks passing (drc, lvs, routing, ir, power, equiv, gatesim, levels,
+bench and mutants among them): setup at SS misses by 71.7 ps at 53 endpoints (the scoreboard
+look-ups into the ready bits; run 22a had 304 endpoints at -129.2 ps before its ECO), hold by
+33.3 ps at FF and by 75.2 ps in shift mode, slew at 138 pins, clock slew at one hold counter
+register, and `record` fails because the recorded top is run 9. S1's load enable, which held
+every top miss of run 22a, no longer misses. Every ECO round so far has lost 100 to 160 ps of
+setup in the reroute of about 10,000 nets around its edits; run 23a's first round read +11.1 ps
+on its estimates and -149.2 ps after its route, so it was not signed off, and its later rounds
+have no routed result yet. The last top that went through an ECO and its scripts is run 22a
+(setup -74.3 ps after its ECO), which the hand-off and the picture below come from.
 
-![Routed top (top run 22a after its ECO): M7 north over the tiles, M6 along the strips and the spine](runs/moosomin_dq_routed.png)
+![Routed top (top run 22a after its ECO, the latest hand-off): M7 north over the tiles, M6 along the strips and the spine](runs/moosomin_dq_routed.png)
 
 ## Targets and results
 
@@ -40,7 +38,7 @@ the flow of commit 17c050f, and its sign-off read the RTL and bench of commit 57
 the RTL of commit 57abbf3, and top run 14 those of commit e0f3418 on the same RTL (runs 12a, 13, 14b and
 15 to 16 were trials on copies of these scripts, runs/moosomin_dq_run14.rst). Top runs 17 and 18a
 ran copies of the scripts that commit 968d364 put in the flow (pin map, ready bits), and runs 18
-and 18b those of commit 968d364 itself, on the same RTL; run 18b's detailed route and its whole `signoff run` (before any ECO) ran the files of commit a71256c, to which commit 221d200 adds only an option of the global route that is off by default. Top runs 19a to 19c ran that global route with the option set. Tile run 9 ran the files of commit ede04e7; top run 20 ran copies of those scripts on early tile views, and top run 21 the files of commit 136a9d1 (run 21b with the M4 and M6 adjustments that are now grt.tcl's defaults, set then through an option since removed). Run 21b's first ECO round ran the ECO of commit c39e3ad, and its second round, made with `make moosomin_dq-eco moosomin_dq_routed=eco1` on the first round's database, the files of commit 01e441e. Top run 22a ran the files of commit 318e694 through its ECO (its placement with a block of trial code in the placement script, switched off), on the variant `v0` of the build, and its sign-off those of commit 07d4d8a, which changes only the flat timing script; its trial runs 22b to 22g ran copies of the scripts and RTL described in runs/moosomin_dq_run22.rst. "Flat 7" is the flat timing script of commit 07d4d8a on run 22a's ECO with tile ECO 4, and "power 5" `make power-synth` on run 22a's synthesized netlists, and "power 6" the power script on the routed netlists of tile ECO 4 and run 22a's ECO. "Flat 5" is the flat timing script on run 21b's second round with tile ECO 4, and "power 4" the power script on the routed netlists of tile ECO 4 and that second round. "Flat 4" is the flat timing script on top run 11 with tile ECO 4. "Top ECO 2" is the second ECO round on top run 8, made before the RTL change, "flat 3"
+and 18b those of commit 968d364 itself, on the same RTL; run 18b's detailed route and its whole `signoff run` (before any ECO) ran the files of commit a71256c, to which commit 221d200 adds only an option of the global route that is off by default. Top runs 19a to 19c ran that global route with the option set. Tile run 9 ran the files of commit ede04e7; top run 20 ran copies of those scripts on early tile views, and top run 21 the files of commit 136a9d1 (run 21b with the M4 and M6 adjustments that are now grt.tcl's defaults, set then through an option since removed). Run 21b's first ECO round ran the ECO of commit c39e3ad, and its second round, made with `make moosomin_dq-eco moosomin_dq_routed=eco1` on the first round's database, the files of commit 01e441e. Top run 22a ran the files of commit 318e694 through its ECO (its placement with a block of trial code in the placement script, switched off), on the variant `v0` of the build, and its sign-off those of commit 07d4d8a, which changes only the flat timing script; its trial runs 22b to 22g ran copies of the scripts and RTL described in runs/moosomin_dq_run22.rst. Top run 23a ran the RTL and flow of commit a47e501 through its detailed route, in a scratch checkout of that commit with its own build folder, and its sign-off and ECO rounds those of commits c38ce64 and later (runs/moosomin_dq_run23.rst). "Flat 7" is the flat timing script of commit 07d4d8a on run 22a's ECO with tile ECO 4, and "power 5" `make power-synth` on run 22a's synthesized netlists, and "power 6" the power script on the routed netlists of tile ECO 4 and run 22a's ECO. "Flat 5" is the flat timing script on run 21b's second round with tile ECO 4, and "power 4" the power script on the routed netlists of tile ECO 4 and that second round. "Flat 4" is the flat timing script on top run 11 with tile ECO 4. "Top ECO 2" is the second ECO round on top run 8, made before the RTL change, "flat 3"
 the flat timing script on top run 9 with the signed-off tile, "power 3" `make power-synth` on the
 synthesized netlists of top runs 11 and 12 (before and after the input stage's change), "power 2"
 the power script on the
@@ -49,8 +47,8 @@ RTL changes measured on the synthesized netlists.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Core clock 800 MHz, setup at SS with 5% OCV | slack not negative at sign-off | tile +13.8 ps; **top -74.3 ps** on run 22a after its ECO (124 endpoints, S1's load enable into S1's micro-op flops; TT and FF pass), -129.2 ps on run 22a before it (304 endpoints); run 21b -58.9 ps before any ECO (191 endpoints), the best figure, and -121.6 ps after its second ECO round; -278.4 ps on run 18b (no ECO); flat -74.3 ps on run 22a's ECO with the flow's extraction | tile ECO 4 and tile run 9, top runs 22a, 21b and 18b, flat 7 |
-| Hold | slack not negative | tile +9.8 ps; top functional hold passes at every corner after run 22a's ECO (-22.3 ps at FF before it); **-14.2 ps** in shift mode at FF (hwdata[7] into the fabric register `cluster_enable[7]`, 1 to 5 endpoints), rst_n's and scan_en's shift-mode hold mended (-63.4 ps before the ECO); run 21b after its second round -36.7 ps (shift, rst_n); flat on run 22a's ECO +2.7 ps at slow and **-5.7 ps** at fast (39 endpoints, rename inputs into the skid buffer against the flat session's own reference clock arrival) | tile ECO 4 and tile run 9, top runs 22a and 21b, flat 7 |
+| Core clock 800 MHz, setup at SS with 5% OCV | slack not negative at sign-off | tile +13.8 ps; **top -71.7 ps** on run 23a before any ECO (53 endpoints, the scoreboard look-ups into the ready bits and the credit counters; commit a47e501), the best figure on the present RTL; run 22a -129.2 ps before its ECO and -74.3 ps after it; run 21b -58.9 ps before any ECO on the older RTL; run 23a's first ECO round -149.2 ps on the flow's extraction after its route (not signed off); flat -74.3 ps on run 22a's ECO | tile ECO 4 and tile run 9, top runs 23a, 22a and 21b, flat 7 |
+| Hold | slack not negative | tile +9.8 ps; top run 23a before any ECO **-33.3 ps** at FF (29 endpoints, hold counter strobes) and **-75.2 ps** in shift mode (scan_en), both kinds mended by each ECO round so far; run 22a after its ECO: functional hold passes at every corner, **-14.2 ps** in shift mode at hwdata[7]; flat on run 22a's ECO +2.7 ps at slow and **-5.7 ps** at fast (39 endpoints, rename inputs into the skid buffer against the flat session's own reference clock arrival) | tile ECO 4 and tile run 9, top runs 23a and 22a, flat 7 |
 | Micro-ops accepted per cycle | 4 | 4.0 (`accept_rate`) | bench, `workload` |
 | Drained per tile per cycle | 2 | 2.0 (`drain_rate_per_tile`) | bench, `drain_burst` |
 | Ready micro-op, port to drain | at most 8 cycles | 7 in every case (`ready_latency_cycles`; 6 with an open block gate before commit 57abbf3) | bench, `latency` |
@@ -65,38 +63,42 @@ RTL changes measured on the synthesized netlists.
 | Static IR drop at 1.25x full load | at most 3% per rail (0.8% tile, 1.6% top) | at full-load power, tile 0.18% VDD, 0.16% VSS and top 0.58% VDD, 0.63% VSS (`make ir-map` on sign-off's analyses); at 1.25 times, by linear scaling, tile 0.23% and 0.21%, top 0.73% and 0.79%; maps in runs/ | tile ECO 4, top run 22a's ECO |
 | Mutants | 26 of 30, and 14 of 20 in control logic | top draw 29 of 30 and 16 of 20 (run 22a's sign-off, the draw of the changed RTL); tile draw 30 of 30 and 15 of 20 with the tile's own bench, 29 and 14 without it (a release counts only the latter) | top 22a, tile ECO, tile bench |
 | Coverage | 90% of lines and branches | top 100% of lines, 98.0% of branches; tile instance 98.5% and 91.5% with the test clock arm excluded | top 8, tile 7 |
-| Clocks | skew and port skew from sign-off | tile passes; top run 22a after its ECO: **clock pin slew 77.2 ps at TT against 60** at 6 fabric clock pins of one leaf (`u_control.read_select`, 75 um from its leaf buffer), every other clock item passes; run 21b passed every clock item before and after its ECO rounds | tile ECO 4, top runs 22a and 21b |
+| Clocks | skew and port skew from sign-off | tile passes; top run 23a before any ECO: **clock pin slew 161.5 ps at TT against 60** at `u_steering.hold_strobe[0]`, which the tree hung on a trunk net, every other clock item passes; run 22a after its ECO 77.2 ps at 6 fabric clock pins | tile ECO 4, top runs 23a and 22a |
 | Cells | planned 23,000 a tile, 15,000 top, 199,000 placed | 15,402 a tile and 21,479 top at placement (taps included), 144,695 in all; after routing and the ECOs 19,069 a tile and 24,804 top, 177,356 in all | tile 7, top run 9, tile ECO 4, top run 22a's ECO |
-| Sign-off | SIGNOFF PASS at both levels | **tile: SIGNOFF PASS** (28 checks in a whole run after the input stage's RTL change, on the same tile ECO 4 database; recorded on tile run 9 with the installed tool's power figure, 2.311 mW against 2.387 mW); **top: SIGNOFF FAIL** on run 22a after its ECO, 25 checks pass (drc, lvs, rtl, routing, crossings, ir, power, equiv, gatesim and mutants among them); slack, electrical and clocks open, `levels` failed in that run because the tile's sign-off ran beside it and passes on its own afterwards, `record` off the recorded run 9 (not recorded) | tile ECO 4, top run 22a |
+| Sign-off | SIGNOFF PASS at both levels | **tile: SIGNOFF PASS** (28 checks, on tile ECO 4 with the bench of commit c38ce64); **top: SIGNOFF FAIL** on run 23a before any ECO, 26 checks pass (drc, lvs, routing, ir, power, equiv, gatesim, levels and mutants among them), slack, electrical and clocks open, `record` off the recorded run 9 | tile ECO 4, top run 23a |
 
 ## Open
 
-- **Top setup: -74.3 ps at SS** on top run 22a after its ECO (124 endpoints; TT and FF pass),
-  -129.2 ps before it (304 endpoints). Top run 21b's -58.9 ps before any ECO stays the best
-  figure. The misses are S1's load enable: steering decides it late in its cycle and it fans out
-  to S1's 288 micro-op flops. Placement puts steering at x = 190 to 225 um, beside the per-tile
-  state that ranks the tiles, while S1's flops lie in both strips from x = 20 to 200 um, so the
-  detailed routes of the enable's buffer tree took the path from -61.5 ps on the global routes to
-  -129.2 ps. Run 22a's RTL change took the skid buffer's 584 enables off the late `rename_valid`
-  (107 endpoints at -57.3 ps in run 21b), and none of them misses now. Three kinds of attempt
-  on the rest are recorded (runs/moosomin_dq_run21.rst and runs/moosomin_dq_run22.rst): three ECO
-  rounds on run 21b, whose repair of the look-up trees did not hold after their routes; steering's
-  registers fixed in the spine (runs 22b, 22f, 22g), which shortened the paths at placement and
-  lengthened the global routes (-432.0, overflow, -287.2 ps); and S1's micro-ops kept in a third
-  skid slot so that S1's load moves pointers (run 22e), which removed the fan-out (6 endpoints at
-  -43.2 ps) but sent the look-up trees across the tile rows (-262.6 ps). A next step would combine
-  that RTL with a placement that keeps the look-up trees in the spine, judged at the global route.
-- **Top hold**: functional hold passes at every corner after run 22a's ECO. Shift-mode hold
-  misses by **14.2 ps at FF** at `hwdata[7]` into the fabric register `cluster_enable[7]` (1 to 5
-  endpoints), an AHB-Lite input that test_mode puts on the core clock. The ECO's shift pass now
-  lifts the functional hold exception on `rst_n` and gives scan_en its shift budget, which mended
-  both (-63.4 ps before the ECO, and -36.7 ps at `rst_n` after run 21b's second round).
-- **Top slew** after run 22a's ECO: over 0.32 ns at 7 pins at SS (0.363 ns at worst, at the input
-  buffer `input580`); capacitance passes. Before the ECO 149 pins.
-- **Top clock slew**: 77.2 ps at TT against 60 ps at 6 fabric clock pins of one leaf, the AHB-Lite
-  read selection flops, which placement put 75 um east of their leaf buffer in the north strip.
-  The ECO splits clock loads only above 80% of the 320 ps data slew limit, so it left them.
-  Run 21b passed every clock item.
+- **Top setup: -71.7 ps at SS** on top run 23a before any ECO (53 endpoints). Top run 22a's
+  misses (S1's load enable, 304 endpoints at -129.2 ps before its ECO) came from synthesis
+  merging the skid buffer's read selection with S1's load, so that the late enable reached 576
+  pins and ran from steering west to the skid buffer and back. Commit a47e501 keeps `next_uop` a
+  net of its own, and S1's flops dropped out of the misses (runs/moosomin_dq_run23.rst). The
+  paths left are the scoreboard look-ups from `rename_scoreboard`, which arrives late at the west
+  edge, into S1's and S2's ready bits, and the credit counters. Attempts recorded: three ECO rounds
+  on run 21b, the skid slot enable (run 22a), steering registers fixed in the spine (runs 22b,
+  22f, 22g), a third skid slot (22e), S1's load multiplexer (23a) and a steering copy of S1's
+  source fields (23b, worse on the global routes).
+- **ECO reroute.** Every ECO round so far has lost 100 to 160 ps of setup between its repaired
+  estimates and its routed result, because it unroutes the nets of every changed cell and of
+  every cell within 2 um of one, about 10,000 nets. Run 23a's first round read +11.1 ps on its
+  estimates and -149.2 ps routed, so it was not signed off. Two changes are in the ECO script: a
+  cell that only changed its threshold voltage keeps its wires (the kit's flavours share their pin
+  shapes), and, with `DQ_ECO_KEEP_CRITICAL`, a net on a path within that slack keeps its wires as
+  a neighbour. The second round (the first change) was stopped in its detailed route at 16
+  violations; the third (both) had not finished routing at this landing, and the option is not
+  set in the committed top ECO.
+- **Top hold**: on run 23a before any ECO, -33.3 ps at FF (29 endpoints, `has_credit` into the
+  hold counter strobes) and -75.2 ps in shift mode (scan_en into the skid buffer). Each earlier ECO
+  round mended both kinds. The ECO's shift pass now gives every input sign-off's shift-mode
+  budget, which times the AHB-Lite inputs into the fabric registers (run 22a's -14.2 ps at
+  `hwdata[7]`), and has no signed-off result yet.
+- **Top slew** on run 23a before any ECO: over 0.32 ns at 138 pins at SS (0.436 ns at worst);
+  run 22a after its ECO 7 pins. Capacitance passes.
+- **Top clock slew**: 161.5 ps at TT at `u_steering.hold_strobe[0]`, which clock tree synthesis
+  hung on a trunk net of the block clock (run 23a). The ECO now splits register clock pins over
+  50 ps at the slow corner off their net behind a buffer beside them; run 22a's fabric leaf (77.2
+  ps) was of the same kind.
 - In run 22a's whole sign-off the tile's sign-off ran at the same time, so `levels` found no tile
   report (it passes on its own afterwards) and the power check counted the tiles as 0 mW (the
   run's power figure, 8.89 mW, leaves them out). The power and IR items were run again on their
