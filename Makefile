@@ -18,7 +18,7 @@ top_synth := $(BUILD_DIR)/moosomin_dq/results/asap7/moosomin_dq/base/1_2_yosys.v
 
 .PHONY: ci ci-function ci-tile ci-top-early ci-floorplan
 
-ci: ci-function ci-tile ci-top-early ci-floorplan
+ci: ci-function ci-tile ci-top-early ci-floorplan formal-control
 
 ci-function:
 	signoff run signoff/moosomin_dq.toml --only lock,design,bench,coverage,mutants -j $(NUM_CORES) --out $(ci_out)/moosomin_dq.function

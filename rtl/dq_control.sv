@@ -42,6 +42,8 @@ module dq_control
   logic read_waiting;
   logic error_first;
   logic handshake_idle;
+  logic [1:0] late_ack_guard;
+  logic mask_pending;
 
   // crossings from the core domain
   dq_sync u_core_active_sync (
@@ -71,7 +73,12 @@ module dq_control
   assign core_hit = (haddr[11:5] == 7'h02) | (haddr[11:5] == 7'h04);
 
   // mask register and transfer
-  assign mask_start = mask_dirty & !mask_request & !mask_ack_sync;
+  assign mask_start = mask_dirty & !mask_request & !mask_ack_sync & (late_ack_guard == 2'd0);
+
+  // STATUS[1]: from the data phase of a write (enable_write) and from the cycle in which the fabric
+  // sees the core domain leave reset, until the transfer that carries the register has been
+  // acknowledged
+  assign mask_pending = enable_write | (core_active_sync & !core_active_last) | mask_dirty | mask_request;
 
   always_ff @(posedge clk) begin
     if (!hresetn) begin
@@ -100,8 +107,15 @@ module dq_control
   end
 
   // bus response
+  // A request that the fabric drops unanswered, at a fabric reset or at an ERROR when the core
+  // enters reset, can still be acknowledged: the core's synchronized request stays high for up to
+  // 2 core cycles after the request fell, and an acknowledge raised then is low again one core
+  // cycle later. At the nominal rates that acknowledge has left the fabric's synchronizer by the
+  // third fabric edge after the request fell. late_ack_guard keeps every new read request and mask
+  // transfer back until then: it holds 2 through a fabric reset and from an ERROR that drops the
+  // request, and a new start needs it at 0, two edges later.
   assign error_first = hresp & !hreadyout;
-  assign handshake_idle = !read_request & !read_ack_sync;
+  assign handshake_idle = !read_request & !read_ack_sync & (late_ack_guard == 2'd0);
 
   always_ff @(posedge clk) begin
     if (!hresetn) begin
@@ -111,11 +125,15 @@ module dq_control
       enable_write <= 1'b0;
       read_waiting <= 1'b0;
       read_request <= 1'b0;
+      late_ack_guard <= 2'd2;
     end else begin
       hrdata <= '0;
       hreadyout <= 1'b1;
       hresp <= 1'b0;
       enable_write <= 1'b0;
+      if (late_ack_guard != 2'd0) begin
+        late_ack_guard <= late_ack_guard - 2'd1;
+      end
       if (read_request & read_ack_sync) begin
         read_request <= 1'b0;
       end
@@ -131,6 +149,7 @@ module dq_control
           hresp <= 1'b1;
           read_waiting <= 1'b0;
           read_request <= 1'b0;
+          late_ack_guard <= 2'd2;
         end else begin
           hreadyout <= 1'b0;
           read_request <= read_request | handshake_idle;
@@ -147,7 +166,7 @@ module dq_control
         end else if (enable_hit & !hwrite) begin
           hrdata <= 32'(enable_write ? hwdata[TILES-1:0] : cluster_enable);
         end else if (status_hit & !hwrite) begin
-          hrdata <= {30'd0, mask_dirty | mask_request, core_in_reset};
+          hrdata <= {30'd0, mask_pending, core_in_reset};
         end
       end
     end

@@ -63,8 +63,10 @@ module dq_control_core
     end
   end
 
+  // loaded only on the edge that raises read_ack, which the reset keeps low, so the value stays
+  // stable through a core reset while an acknowledge raised before it is still crossing
   always_ff @(posedge clk) begin
-    if (read_request_sync & !read_ack) begin
+    if (rst_n & read_request_sync & !read_ack) begin
       if (read_select[TILE_BITS]) begin
         read_data <= hold_count[read_select[TILE_BITS-1:0]];
       end else begin

@@ -89,12 +89,12 @@ reason = "the synchronized core reset is a level that the fabric samples through
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_control.mask_request", "u_control_core.mask_ack"]
-reason = "four-phase handshake that carries the mask register to the core copy. Each control is a flop that passes through a two-stage dq_sync, and a side starts a new transfer only after the other side's control has returned low"
+reason = "four-phase handshake that carries the mask register to the core copy. Each control is a flop that passes through a two-stage dq_sync, and a side starts a new transfer only after the other side's control has returned low. After a fabric reset the fabric also waits two cycles, by which an acknowledge of an abandoned transfer has left its synchronizer at the nominal rates"
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_control.read_request", "u_control_core.read_ack"]
-reason = "four-phase handshake for a read of a core register. Each control is a flop that passes through a two-stage dq_sync, and a new request waits until both controls are low"
+reason = "four-phase handshake for a read of a core register. Each control is a flop that passes through a two-stage dq_sync, and a new request waits until both controls are low. After a fabric reset, or an ERROR that drops a request when the core enters reset, the fabric also waits two cycles, by which an acknowledge of the abandoned request has left its synchronizer at the nominal rates"
 
 [[crossing]]
 scheme = "qualified"
@@ -106,10 +106,10 @@ reason = "mask_data is loaded on the hclk edge that raises mask_request and chan
 scheme = "qualified"
 from = ["u_control.read_select"]
 to = ["u_control_core.read_data"]
-reason = "read_select is written in the address phase of a core register read, no later than read_request rises, and hreadyout stays low until the data returns, so no transfer rewrites it. The core loads read_data only in the cycle in which its synchronized request is high and read_ack is still low"
+reason = "read_select is written in the address phase of a core register read, no later than read_request rises, and hreadyout stays low until the data returns, so no transfer rewrites it. After a request is abandoned at a fabric reset or an ERROR, the next address phase ends at least two fabric cycles later, when the core's synchronized copy of that request is already low. The core loads read_data only out of reset, in the cycle in which its synchronized request is high and read_ack is still low"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_control_core.read_data"]
 to = ["u_control.hrdata"]
-reason = "read_data is loaded on the core edge that raises read_ack and not again before the next request, which waits for the acknowledge to return low. hrdata takes it only while the synchronized read_ack and read_request are both high"
+reason = "read_data is loaded only on the core edge that raises read_ack, which the core reset holds low, and not again before the next request, which waits for the acknowledge to return low. hrdata takes it only while the synchronized read_ack and read_request are both high"

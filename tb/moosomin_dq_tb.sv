@@ -287,6 +287,18 @@ module moosomin_dq_tb;
   logic status_pending_seen = 0;
   logic stream_on = 0;
   int stream_ids [$];
+  logic status_stream_on = 0;
+  int status_ids [$];
+  realtime fabric_release_time = 0;
+  logic first_after_fabric_reset = 0;
+
+  // data phases of core register reads and STATUS[1] after a reset, in fabric cycles
+  int read_phase_max = 0;
+  int first_read_phase_max = 0;
+  int entering_read_phase_max = 0;
+  int entering_read_count = 0;
+  int status_settle_max = 0;
+  int fabric_settle_max = 0;
 
   // utilities
 
@@ -339,6 +351,13 @@ module moosomin_dq_tb;
     for (int i = 0; i < rst_fall.size(); i++) begin
       realtime rise = (i < rst_rise.size()) ? rst_rise[i] : 1.0e12;
       if (rst_fall[i] <= to_time && rise >= from_time) return 1;
+    end
+    return 0;
+  endfunction
+
+  function automatic logic rst_fell_within(realtime from_time, realtime to_time);
+    foreach (rst_fall[i]) begin
+      if (rst_fall[i] >= from_time && rst_fall[i] <= to_time) return 1;
     end
     return 0;
   endfunction
@@ -1070,6 +1089,21 @@ module moosomin_dq_tb;
       return;
     end
 
+    // a read that the core reset meets may end with data or ERROR, within 12 cycles
+    if (core_register(addr)) begin
+      int phase = ahb_waits[id] + 1;
+      if (rst_fell_within(from_time, to_time)) begin
+        entering_read_count++;
+        if (phase > entering_read_phase_max) entering_read_phase_max = phase;
+        if (phase > 12) fail($sformatf("AHB read of %03h took %0d data cycles as the core entered reset", addr, phase));
+      end else if (!ahb_error[id]) begin
+        if (phase > read_phase_max) read_phase_max = phase;
+        if (first_after_fabric_reset && phase > first_read_phase_max) first_read_phase_max = phase;
+        if (phase > 10) fail($sformatf("AHB read of %03h took %0d data cycles", addr, phase));
+      end
+      first_after_fabric_reset = 0;
+    end
+
     if (!core_register(addr)) begin
       if (ahb_error[id]) fail($sformatf("AHB read of fabric register %03h got ERROR", addr));
       if (ahb_waits[id] != 0) fail($sformatf("AHB read of fabric register %03h took %0d wait states", addr, ahb_waits[id]));
@@ -1131,6 +1165,18 @@ module moosomin_dq_tb;
       if (out_data !== '0) fail("hrdata not zero during fabric reset");
     end
 
+    // a fabric reset drops the data phase unanswered
+    if (!hresetn && data_owner == OWNER_US) begin
+      ahb_ignored[data_req.id] = 1;
+      ahb_error[data_req.id] = 0;
+      ahb_rdata[data_req.id] = 0;
+      ahb_end[data_req.id] = now;
+      ahb_waits[data_req.id] = data_waits;
+      ahb_done[data_req.id] = 1;
+      data_owner = OWNER_NONE;
+      error_first = 0;
+    end
+
     // current data phase
     case (data_owner)
       OWNER_US: ready_now = out_ready;
@@ -1179,6 +1225,10 @@ module moosomin_dq_tb;
     end else begin
       releasing = !hresetn;
       hresetn = 1;
+    end
+    if (releasing) begin
+      fabric_release_time = edge_time;
+      first_after_fabric_reset = 1;
     end
     if (!hresetn) mask_reg = 8'hff;
 
@@ -2546,6 +2596,84 @@ module moosomin_dq_tb;
     stream_ids.delete();
   endtask
 
+  task automatic status_stream();
+    while (status_stream_on) begin
+      if (ahb_queue.size() < 2) status_ids.push_back(ahb_post(0, ADDR_STATUS, 0));
+      @(posedge hclk);
+    end
+  endtask
+
+  task automatic wait_bus_idle();
+    while (ahb_queue.size() > 0 || addr_live || data_owner != OWNER_NONE) @(posedge hclk);
+    repeat (2) @(posedge hclk);
+  endtask
+
+  task automatic start_status_stream();
+    status_ids.delete();
+    status_stream_on = 1;
+    fork
+      status_stream();
+    join_none
+    wait_cycles(4 + random_below(8));
+  endtask
+
+  task automatic stop_status_stream();
+    status_stream_on = 0;
+    wait_bus_idle();
+  endtask
+
+  // STATUS read in every fabric cycle while the core leaves reset. The first read with bit 0
+  // clear must show bit 1, which then stays set until the resent mask has arrived
+  task automatic status_across_release(int low_cycles);
+    int first_clear = -1;
+    int settled_read = -1;
+    logic reset_seen = 0;
+
+    start_status_stream();
+    core_reset_pulse(low_cycles);
+    wait_ready_after_reset();
+    wait_cycles(40);
+    stop_status_stream();
+
+    foreach (status_ids[n]) begin
+      int id = status_ids[n];
+      logic [31:0] data = ahb_rdata[id];
+      if (!ahb_done[id] || ahb_ignored[id] || ahb_error[id]) begin
+        fail("bench: STATUS read across the core reset was not served");
+        return;
+      end
+      if (data[0] && first_clear < 0) begin
+        reset_seen = 1;
+      end else if (reset_seen && first_clear < 0) begin
+        first_clear = id;
+        if (!data[1]) begin
+          fail($sformatf("STATUS read %08h as the core left reset, expected 00000002", data));
+          return;
+        end
+      end else if (first_clear >= 0 && settled_read < 0) begin
+        if (data[0]) begin
+          fail($sformatf("STATUS read %08h after bit 0 had fallen", data));
+          return;
+        end
+        if (!data[1]) settled_read = id;
+      end else if (settled_read >= 0 && data != 0) begin
+        fail($sformatf("STATUS read %08h after the mask had arrived", data));
+        return;
+      end
+    end
+    if (!reset_seen) begin
+      fail("STATUS never showed the core reset");
+    end else if (first_clear < 0) begin
+      fail("STATUS bit 0 did not fall after the core reset");
+    end else if (settled_read < 0) begin
+      fail("STATUS bit 1 stayed set after the core reset");
+    end else begin
+      int settle = int'((ahb_start[settled_read] - ahb_start[first_clear]) / hclk_period);
+      if (settle > status_settle_max) status_settle_max = settle;
+      if (settle > 20) fail($sformatf("STATUS bit 1 cleared %0d fabric cycles after bit 0 fell", settle));
+    end
+  endtask
+
   task automatic test_core_reset();
     int id;
 
@@ -2579,6 +2707,102 @@ module moosomin_dq_tb;
     traffic(300);
     hold_rename();
     wait_quiet();
+
+    note("reset at every point of a counter read");
+    for (int n = 0; n < 24; n++) begin
+      id = ahb_post(0, ADDR_OCCUPANCY + 12'(4 * random_below(TILES)), 0);
+      while (ahb_start[id] == 0.0 && !ahb_done[id]) @(posedge hclk);
+      wait_cycles(n % 12);
+      core_reset_pulse(8 + random_below(12));
+      ahb_wait(id);
+      wait_ready_after_reset();
+    end
+
+    note("STATUS in every fabric cycle across the end of a core reset");
+    apply_mask(8'hff);
+    for (int n = 0; n < 24; n++) status_across_release(8 + random_below(53));
+    note($sformatf("STATUS bit 1 cleared at most %0d fabric cycles after bit 0 fell", status_settle_max));
+  endtask
+
+  // STATUS read in every fabric cycle through a fabric reset. From the release bit 1 stays set
+  // until the register has reached the core
+  task automatic status_across_fabric_reset(int low_cycles);
+    int settled_read = -1;
+    logic released = 0;
+
+    start_status_stream();
+    fabric_reset_pulse(low_cycles);
+    wait_cycles(60);
+    stop_status_stream();
+
+    foreach (status_ids[n]) begin
+      int id = status_ids[n];
+      logic [31:0] data = ahb_rdata[id];
+      if (!ahb_done[id]) begin
+        fail("bench: STATUS read across the fabric reset never ended");
+        return;
+      end
+      if (ahb_ignored[id] || ahb_start[id] < fabric_release_time) continue;
+      if (!released) begin
+        released = 1;
+        if (data !== 32'h0000_0002) begin
+          fail($sformatf("STATUS read %08h in the release cycle of a fabric reset, expected 00000002", data));
+          return;
+        end
+      end else if (settled_read < 0) begin
+        if (data[1:0] != 2'b10 && data != 0) begin
+          fail($sformatf("STATUS read %08h while the mask was resent", data));
+          return;
+        end
+        if (data == 0) settled_read = id;
+      end else if (data != 0) begin
+        fail($sformatf("STATUS read %08h after the mask had arrived", data));
+        return;
+      end
+    end
+    if (!released) begin
+      fail("bench: no STATUS read after the fabric reset");
+    end else if (settled_read < 0) begin
+      fail("STATUS bit 1 stayed set after the fabric reset");
+    end else begin
+      int settle = int'((ahb_start[settled_read] - fabric_release_time) / hclk_period);
+      if (settle > fabric_settle_max) fabric_settle_max = settle;
+      if (settle > 20) fail($sformatf("STATUS bit 1 cleared %0d fabric cycles after the fabric reset", settle));
+    end
+  endtask
+
+  // a counter read stalls in cycle 0, hresetn is sampled low at the end of cycle first_low for
+  // low_cycles, and the next read has its address phase delay cycles after the release cycle.
+  // Tile 1 holds 7 micro-ops and tile 3 holds 3, so a value returned for the other read shows
+  task automatic abandoned_read(int first_low, int low_cycles, int delay, int burst, inout int wrong);
+    int stalled;
+    int ids [$];
+    logic any_wrong = 0;
+
+    wait_bus_idle();
+    stalled = ahb_post(0, ADDR_OCCUPANCY + 12'(4 * 1), 0);
+    while (ahb_start[stalled] == 0.0) @(posedge hclk);
+    repeat (first_low - 1) @(posedge hclk);
+    fabric_reset_left = low_cycles;
+    for (int n = 0; n < delay; n++) void'(ahb_post(0, ADDR_OCCUPANCY, 0, 2'b00, 1, n == 0));
+    ids.push_back(ahb_post(0, ADDR_OCCUPANCY + 12'(4 * 3), 0, 2'b10, 1, delay == 0));
+    for (int n = 1; n < burst; n++) ids.push_back(ahb_post(0, ADDR_OCCUPANCY + 12'(n % 2 ? 4 : 12), 0));
+    ahb_wait(ids[ids.size() - 1]);
+
+    if (!ahb_ignored[stalled]) fail("bench: stalled read was answered before the fabric reset");
+    foreach (ids[n]) begin
+      int id = ids[n];
+      int k = ahb_addr_of[id][4:2];
+      int expected = (k == 1) ? 7 : 3;
+      if (ahb_ignored[id] || ahb_error[id]) begin
+        fail($sformatf("bench: read %0d after the fabric reset was not served", n));
+      end else if (ahb_rdata[id] != expected) begin
+        any_wrong = 1;
+        fail($sformatf("OCCUPANCY_%0d read %0d as read %0d after a fabric reset (reset low from cycle %0d for %0d, read %0d cycles after release), expected %0d",
+                       k, ahb_rdata[id], n, first_low, low_cycles, delay, expected));
+      end
+    end
+    if (any_wrong) wrong++;
   endtask
 
   task automatic test_fabric_reset();
@@ -2601,6 +2825,38 @@ module moosomin_dq_tb;
     ahb_wait(status_id);
     if (!ahb_ignored[write_id]) fail("bench: write was not issued during fabric reset");
     if (ahb_error[read_id] || ahb_rdata[read_id] != 32'h0000_00ff) fail("first access after fabric reset was not served");
+    traffic(300);
+
+    note("STATUS in every fabric cycle through a fabric reset");
+    hold_rename();
+    wait_quiet();
+    for (int n = 0; n < 8; n++) status_across_fabric_reset(1 + n % 4);
+    note($sformatf("STATUS bit 1 cleared at most %0d fabric cycles after a fabric reset", fabric_settle_max));
+
+    note("counter reads after a fabric reset that drops a stalled read");
+    begin
+      int ids [$];
+      int wrong = 0;
+      make_blockers(8'h0a);
+      fill_tiles(8'h02, 7, KIND_NORMAL, ids);
+      fill_tiles(8'h08, 3, KIND_NORMAL, ids);
+      if (model.occupancy(1) != 7 || model.occupancy(3) != 3)
+        fail($sformatf("bench: tiles 1 and 3 hold %0d and %0d", model.occupancy(1), model.occupancy(3)));
+      for (int pass = 0; pass < 4; pass++) begin
+        for (int first_low = 1; first_low <= 2; first_low++) begin
+          for (int low_cycles = 1; low_cycles <= 2; low_cycles++) begin
+            for (int delay = 0; delay <= 2; delay++) begin
+              abandoned_read(first_low, low_cycles, delay, pass == 0 ? 24 : 4, wrong);
+              wait_cycles(random_below(7));
+            end
+          end
+        end
+      end
+      note($sformatf("%0d of 48 reset timings returned another read's register", wrong));
+      release_blocker(1, cycle + 1);
+      release_blocker(3, cycle + 1);
+      wait_quiet();
+    end
     traffic(300);
 
     note("reset returns a narrowed mask to all ones");
@@ -2639,6 +2895,21 @@ module moosomin_dq_tb;
     read_all_counters(1);
     ahb_read(ADDR_STATUS, data, error);
     if (data != 0) fail($sformatf("STATUS of an idle core read %08h", data));
+
+    note("STATUS read directly after a write of CLUSTER_ENABLE");
+    for (int n = 0; n < 6; n++) begin
+      int write_id;
+      int status_id;
+      wait_cycles(random_below(5));
+      write_id = ahb_post(1, ADDR_ENABLE, 32'h0000_00ff);
+      status_id = ahb_post(0, ADDR_STATUS, 0);
+      ahb_wait(status_id);
+      if (ahb_start[status_id] - ahb_start[write_id] > 1.5 * hclk_period)
+        fail("bench: STATUS read did not follow the write directly");
+      if (ahb_rdata[status_id] !== 32'h0000_0002)
+        fail($sformatf("STATUS read %08h directly after a write of CLUSTER_ENABLE, expected 00000002", ahb_rdata[status_id]));
+      wait_mask_transfer();
+    end
 
     note("mask register and ignored writes");
     garbage_on = 1;
@@ -2798,6 +3069,8 @@ module moosomin_dq_tb;
     if (outstanding != 0) fail($sformatf("%0d micro-ops were accepted and never drained", outstanding));
     if (!model.steering_empty()) fail("model still holds lanes at the end");
     read_all_counters(1);
+    note($sformatf("core register reads: data phase at most %0d cycles, %0d as the first after a fabric reset, %0d in %0d reads that met a core reset",
+                   read_phase_max, first_read_phase_max, entering_read_phase_max, entering_read_count));
     $display("%s: %0d micro-ops, %0d cycles, %0d errors", test_name, next_id - 1, cycle, error_count);
     if (error_count == 0) $display("BENCH PASS");
     else $display("BENCH FAIL");

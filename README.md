@@ -167,12 +167,13 @@ RTL changes measured on the synthesized netlists.
 
 Tools: the `signoff` command (the project's sign-off; only SIGNOFF PASS is signed off),
 OpenROAD-flow-scripts with the ASAP7 platform, OpenROAD, OpenSTA, Yosys with read_slang,
-Verilator, Icarus Verilog and KLayout, as installed on the chip-design machine image.
+SymbiYosys with Yices, Verilator, Icarus Verilog and KLayout, as installed on the chip-design
+machine image.
 
 | Command | What it does |
 |---|---|
 | `bash .ci/run` | the test command: `make -j 2 --output-sync=target ci` |
-| `make ci` | bench, coverage, mutants, the tile through global placement with its checks, `signoff run --early` on both levels, the floorplan check |
+| `make ci` | bench, coverage, mutants, the tile through global placement with its checks, `signoff run --early` on both levels, the floorplan check, the read data proof |
 | `make signoff` | both levels from RTL to GDS with their ECOs and views, the whole `signoff run` of each (`SIGNOFF_FLAGS=--record` to record), then flat timing, scan shift, reset, power of the three workloads with its targets, SLVT share, utilization, channels, IR maps and the hand-off, failing at the end if any step failed or could not run (summary in build/signoff/summary.txt) |
 | `make dq_tile-views` | the tile from RTL to GDS, its ECO, and its timing views and abstract from the ECO's database |
 | `make moosomin_dq-place`, `moosomin_dq-cts`, `moosomin_dq-grt`, `moosomin_dq-final` | the top through placement, clock tree, global route and GDS |
@@ -182,6 +183,7 @@ Verilator, Icarus Verilog and KLayout, as installed on the chip-design machine i
 | `make ir-map IR_RUN=... IR_PNG=...` | the drop at every cell supply pin from a sign-off run's analysis, as a picture and a figure |
 | `make handoff` | GDS, abstract, Liberty at three corners, netlist, SPEF and the SDC of each mode and corner of both levels in build/handoff, from the ECO databases without running a flow stage, then read back in KLayout, OpenROAD and sta (`make handoff-check` reads back alone) |
 | `make flat-timing` | both levels' routed netlists and parasitics timed flat in sta, with clock insertion and skew at the registers |
+| `make formal-control` | proof by k-induction (SymbiYosys with Yices) that the control core's `read_data` changes only on the core edge that raises `read_ack`, with every input free and the core reset included; `FORMAL_CORE_RTL=` names another copy of dq_control_core.sv to check, and a failed or undecided proof fails the target |
 | `make reset-sim` | four-state Icarus simulation: no control output unknown after reset |
 | `make scan-shift-dq_tile`, `make scan-shift-moosomin_dq` | every scan chain of a netlist flushed in simulation |
 | `make power-synth`, `make power-final` | power of the three workloads on the synthesized or the routed netlists |
