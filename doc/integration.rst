@@ -149,7 +149,8 @@ clock internally, so the core need not stop it when the block is idle.
 
 ``hclk`` is the fabric clock at 400 MHz and has no phase relation to ``clk``. It must run for
 control accesses, and for the core to leave reset, because ``rename_ready`` rises only after the
-mask has been carried from the fabric domain.
+mask has been carried from the fabric domain. It may be stopped while no AHB-Lite access is in
+progress, ``STATUS[1]`` reads 0 and ``rst_n`` stays high.
 
 In test mode the fabric domain moves onto ``clk`` through a clock multiplexer inside the block, so
 scan shift needs only ``clk`` at 100 MHz. The block has no generated or divided clocks.

@@ -4,9 +4,10 @@ Moosomin-DQ interface
 Moosomin-DQ has two clock domains. The core domain on ``clk`` contains the rename port, the cluster
 ports and the tiles, and the fabric domain on ``hclk`` contains the AHB-Lite control slave. Cycle
 numbers below are core cycles and follow the pipeline of the Moosomin-DQ specification, where
-cycle 0 is the transfer at the rename port. A budget is the part of the clock period used outside
-the block (input or output delay) in mode ``func``. In mode ``shift`` all ports have 2.5 ns against
-``scan_clk``.
+cycle 0 is the transfer at the rename port. The functional rules and bounds in this document hold
+with ``clk`` at 800 MHz and ``hclk`` at 400 MHz, and other rates are outside them. A budget is the
+part of the clock period used outside the block (input or output delay) in mode ``func``. In mode
+``shift`` all ports have 2.5 ns against ``scan_clk``.
 
 Top ports
 ---------
@@ -290,7 +291,7 @@ outer edge faces the cluster. In ``shift`` the tile's ports are timed against ``
      - core
      - inner
      - 0.6 ns
-     - port p source s ready in bit 2p+s
+     - port p source s ready in bit 2p+s, 1 for an unused source
    * - ``credit_return``
      - out
      - 2
@@ -366,6 +367,8 @@ The core keeps the scoreboard so that the block can steer and wake every micro-o
   last appeared on a tag bus of its named cluster's tile. At the ports the group must be accepted
   no earlier than cycle d + 2 after a drain in cycle d at the named cluster, and no earlier than
   cycle r + 5 after a result presented in cycle r.
+- A tag named by a used source of an accepted micro-op is not reused as a used destination until
+  that micro-op has drained.
 
 Forwarding contract
 -------------------
@@ -468,12 +471,14 @@ that is a NONSEQ or SEQ transfer. IDLE and BUSY transfers get a zero-wait OKAY r
 An ERROR response holds ``hreadyout`` low and ``hresp`` high in its first cycle, and both high in
 its second. An access gets ERROR when ``STATUS[0]`` is 1 in its address phase, or becomes 1 while
 it waits. ``hrdata`` is 0 except in the last cycle of a read data phase with an OKAY response.
+Outside its own data phases the slave drives ``hreadyout`` high and ``hresp`` OKAY.
 
 A core-domain read crosses to the core through a four-phase handshake on the ungated core clock,
 so it completes while the block is idle and gated. The value returned is the register as it stood
 in one core cycle between the address phase and the last data cycle. The 32 bits are taken in that
-one cycle. The bound of 10 fabric cycles holds with both clocks at their nominal rates and includes
-the return of an earlier handshake.
+one cycle. The bound of 10 fabric cycles includes the return of an earlier handshake. A read during
+which the core domain enters reset ends, with data or ERROR, within 12 fabric cycles of its address
+phase.
 
 The slave records which core register is read in the address phase and holds that choice until
 the data returns. This relies on the AHB-Lite rule that a slave which stalls holds ``hready`` low
@@ -490,9 +495,12 @@ A write during a transfer is carried by the next transfer, so the core ends with
 and may skip intermediate ones. The core side runs on the ungated clock.
 
 ``STATUS[1]`` is 1 from the data phase of a write until the core copy holds the register value and
-no transfer is waiting. A read directly after the write already returns 1. With both domains out of
-reset, ``STATUS[1]`` returns to 0 within 20 fabric cycles after the data phase of the last write.
-Software that needs the new mask in force polls ``STATUS[1]`` until it reads 0.
+no transfer is waiting. A read directly after the write already returns 1. While ``STATUS[0]`` is 1,
+``STATUS[1]`` is free. After a core reset ``STATUS[1]`` is 1 from the first cycle in which
+``STATUS[0]`` reads 0 until the resent mask has arrived. ``STATUS[1]`` returns to 0 within 20 fabric
+cycles after the data phase of the last write, the fall of ``STATUS[0]`` or the sampling of
+``hresetn`` high, whichever comes last. Software that needs the new mask in force polls
+``STATUS[1]`` until it reads 0.
 
 Resets
 ------
@@ -574,9 +582,10 @@ transfer of 0xFF arrives. A reset of the core domain alone leaves the fabric reg
 were, and the mask is sent again. The fabric side of a handshake that was pending when its domain
 entered reset is abandoned, and the next access may take up to the full wait bound.
 
-At the tile, ``warm``, ``credit_return`` and ``drain_valid`` are low during the tile's reset and in
-the first cycle after it. ``wr_valid`` is low in that cycle because S2 is empty. Result ports are
-captured from the first cycle after the tile's reset.
+At the tile, ``warm``, ``credit_return`` and ``drain_valid`` are low from the first rising edge of
+``clk`` that samples ``rst_n`` low (the second after power-up, while the gate enables are unknown)
+until the end of the first cycle after the edge that samples it high. ``wr_valid`` is low in that
+cycle because S2 is empty. Result ports are captured from the first cycle after the tile's reset.
 
 Requests that meet
 ------------------

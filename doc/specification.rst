@@ -28,7 +28,7 @@ netlist serves all eight places.
      - Value
      - Meaning
    * - ``ENTRIES``
-     - 24
+     - 26
      - entries per tile, even, accepted range 16 to 26
    * - ``HISTORY``
      - 4
@@ -163,7 +163,7 @@ the slow corner with ideal clocks, and was the top's worst path after global rou
 The scoreboard is read with 16 look-ups in each cycle. Eight serve the lanes in S1 and eight serve
 the next group, which is the head of the skid buffer. The next-group results are used only when
 that group enters S1 at the end of the cycle. A look-up returns 1 when the source is unused or its
-scoreboard bit is 1. In the next-group look-up a source is also forced not ready when its tag
+scoreboard bit is 1. In the next-group look-up a used source is also forced not ready when its tag
 equals the used destination tag of an older lane of the same group. The scoreboard contract
 already clears that tag from cycle 1, so the rule changes no result for a core that keeps the
 contract. It keeps a dependent in the same group waiting when the scoreboard clears one cycle
@@ -286,8 +286,8 @@ Entries
 
 A tile holds ``ENTRIES`` flop entries in two halves, entries 0 to ``ENTRIES``/2 - 1 and
 ``ENTRIES``/2 to ``ENTRIES`` - 1. An entry contains a valid bit, the 72-bit micro-op and two ready
-bits, 75 flops in all, so the 24 entries hold 1,800 of the tile's roughly 2,450 flops. Each half
-has its own age matrix of 66 bits. A used source that is not ready compares its tag against the
+bits, 75 flops in all, so the 26 entries hold 1,950 of the tile's 2,660 flops. Each half has
+its own age matrix of 78 bits. A used source that is not ready compares its tag against the
 four tag buses every cycle.
 
 Allocation
@@ -396,8 +396,8 @@ empty and has no pending write closes all its gates, the history gate included. 
 bits are on the tile clock.
 
 ``warm`` is a flop. It is low during reset and in the cycle after any cycle with ``enable`` low,
-and high in the cycle after ``enable`` has been high for H consecutive cycles. A re-enabled tile is
-therefore offered only after its history has been refreshed for H cycles.
+and high in the cycle after ``rst_n`` and ``enable`` have both been high for H consecutive cycles. A
+re-enabled tile is therefore offered only after its history has been refreshed for H cycles.
 
 Steering does not read the tile's ``warm`` output, which arrives too late in the cycle from the
 far tiles. The top keeps a copy of each tile's warm counter and flop beside steering, on the
@@ -528,8 +528,8 @@ domain onto ``clk`` through ``dq_clock_mux``, and takes the core reset directly 
 instead of from its synchronizer, so ``scan_clk`` reaches every flop.
 
 All flops are scanned. The tile has two chains. Top chain k runs through a segment of the top's
-flops and then through chain 0 and chain 1 of tile k. With about 1,850 flops at the top and 2,450
-per tile, a top chain holds about 2,700 flops and loads in about 27 us at 100 MHz. The scan ports
+flops and then through chain 0 and chain 1 of tile k. With about 1,930 flops at the top and 2,660
+per tile, a top chain holds about 2,900 flops and loads in about 29 us at 100 MHz. The scan ports
 stand in the RTL with outputs tied low and are stitched after placement.
 
 Floorplan
@@ -843,8 +843,9 @@ project's own scripts measure the rest.
      - no control output unknown after reset
      - project script
 
-CI runs ``signoff run --only lock,design,bench`` and the flow through global placement of each
-level on every landing, together with ``signoff run --early`` and a check of the placed design
-against the floorplan and scan targets. ``make signoff`` rebuilds both levels from a clean checkout
-and runs the full sign-off outside CI. The sizes in this specification are first estimates until
-the trial synthesis and placement have been run.
+CI runs ``signoff run --only lock,design,bench,coverage,mutants`` and the flow through global
+placement of the tile and through synthesis of the top on every landing, together with ``signoff
+run --early``, a check of the placed design against the floorplan and scan targets, and the proof
+that the core side's read data changes only with its acknowledge. ``make signoff`` rebuilds both
+levels from a clean checkout and runs the full sign-off outside CI. The sizes in this specification
+are first estimates until the trial synthesis and placement have been run.
