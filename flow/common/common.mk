@@ -3,12 +3,11 @@ BUILD_DIR := $(CURDIR)/build
 NUM_CORES := 4
 # each level's stages run on a fixed thread count, so that its runs repeat; the tile's detailed
 # route took 2 h 34 min on 4 threads and the reroute of its ECO 1 h 40 min on 8. The top runs to
-# its global route on 7 threads (so that two trials share the machine), routes on 8 and takes its
-# ECO on 12.
+# its global route and takes its ECO on 7 threads (so that two trials share the machine), and
+# routes on 8.
 dq_tile_CORES := 8
 moosomin_dq_CORES := 7
 moosomin_dq-final: moosomin_dq_CORES := 8
-moosomin_dq-eco moosomin_dq-eco-again: moosomin_dq_CORES := 12
 
 # Each level's timing ECO starts from the routed database of a variant (base unless named on the
 # command line) and writes the variant eco, which is signed off and handed on.
