@@ -68,6 +68,9 @@ moosomin_dq-clean:
 
 # timing ECO on the routed database, as a flow variant of its own
 # Repair reads sign-off's extraction of the routed database, with the tile views it was built on.
+# Nets on paths under 75 ps of setup slack keep their wires unless a pin of their own changed: on
+# top run 23a's first round the reroute of 10,732 nets, most of them neighbours of changed cells,
+# took setup from +11.1 ps on the repair's estimates to -149.2 ps.
 moosomin_dq_tile ?= eco
 
 moosomin_dq-eco:
@@ -80,7 +83,7 @@ moosomin_dq-eco:
 	  DQ_ECO_GATES=open DQ_ECO_EDITS=$(moosomin_dq_eco_edits) \
 	  SETUP_SLACK_MARGIN=25 HOLD_SLACK_MARGIN=20 TNS_END_PERCENT=100 \
 	  DQ_ECO_HOLD_SETUP_GUARD=25 DQ_ECO_CLOCK_RULES=drop DQ_ECO_SCAN_EN_BUDGET=1 DQ_ECO_RESET_HOLD=1 \
-	  DQ_ECO_SHIFT_INPUTS=1 DQ_ECO_CLOCK_PIN_SLEW=50) || $(call eco_accept,moosomin_dq)
+	  DQ_ECO_SHIFT_INPUTS=1 DQ_ECO_CLOCK_PIN_SLEW=50 DQ_ECO_KEEP_CRITICAL=75) || $(call eco_accept,moosomin_dq)
 	cp $(BUILD_DIR)/moosomin_dq/results/asap7/moosomin_dq/eco/6_1_fill.sdc $(BUILD_DIR)/moosomin_dq/results/asap7/moosomin_dq/eco/6_final.sdc
 	$(call orfs,moosomin_dq,FLOW_VARIANT=eco do-6_report do-gds)
 	$(call orfs_script,moosomin_dq,flow/common/report.tcl,6_dq,DQ_STAGE=6_final FLOW_VARIANT=eco)
