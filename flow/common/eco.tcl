@@ -222,7 +222,12 @@ repair_design_helper
 
 # Pin swaps and buffer removal would change wired nets without moving a cell, so they are left out.
 # The iteration limit counts hold endpoints too, so hold repair runs on its own.
-repair_timing_helper -setup -max_iterations 300 -skip_pin_swap -skip_buffer_removal
+# With DQ_ECO_SETUP = 0 setup is not repaired. A resized cell's nets are timed on placement
+# estimates until their reroute, and on top run 23a's first round the rerouted look-up trees came
+# back 160 ps slower than those estimates and 82 ps slower than their first routes.
+if {![info exists ::env(DQ_ECO_SETUP)] || $::env(DQ_ECO_SETUP)} {
+  repair_timing_helper -setup -max_iterations 300 -skip_pin_swap -skip_buffer_removal
+}
 repair_timing_helper -hold -skip_pin_swap -skip_buffer_removal
 
 # hold endpoints that repair leaves (RSZ-0064) get a buffer ahead of the pin, up to twelve in series
