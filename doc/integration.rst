@@ -7,12 +7,11 @@ other macros. Rename and the control fabric connect on the west edge, clusters 0
 edge and clusters 4 to 7 on the south edge. The port list, the budgets and the cycle behaviour are
 in the Moosomin-DQ interface document.
 
-The block is not signed off. The tile passes sign-off. The top's latest sign-off (top run 23a,
-before any ECO) misses setup at the slow corner, hold at the fast corner and in shift mode, the
-slew limit and the clock slew limit at one register, by the amounts listed under Open items
-below. The hand-off views are still built from tile ECO 4 and top run 22a after its ECO, the last
-top that went through an ECO. Figures below that name top runs 21b or 22a come from those
-databases and were not measured again on run 23a.
+The block is not signed off. The tile passes sign-off. The top's latest sign-off (top run 24a,
+after its second ECO round) misses setup at the slow corner and the slew limit at three pins, by
+the amounts listed under Open items below. The hand-off views are built from tile ECO 4 and that
+database. Figures below that name top runs 21b or 22a come from those databases and were not
+measured again on run 24a.
 
 Pins
 ----
@@ -239,8 +238,8 @@ Scan
 The block has eight scan chains, ``scan_in[k]`` to ``scan_out[k]``, each through a segment of the
 top and both chains of tile k. ``test_mode`` is held at 1 through shift and capture, and
 ``scan_en`` selects shift. The chains are stitched after placement, so the hand-off netlist carries
-them and the RTL does not. Each chain holds 2,896 to 2,899 flops, and every chain except chain 7
-inverts once between its ports.
+them and the RTL does not. Each chain holds 2,895 to 2,908 flops, and chain 7 alone inverts the
+data once between its ports.
 
 Hand-off views
 --------------
@@ -363,8 +362,8 @@ results, the record Power on the synthesized netlists (sections Results and Rout
 Open items
 ----------
 
-The following are not signed off at the top (top run 23a before any ECO, whole sign-off run).
-The README's Open section gives their causes.
+The following are not signed off at the top (top run 24a after its second ECO round, whole
+sign-off run). The README's Open section gives their causes.
 
 .. list-table::
    :header-rows: 1
@@ -373,25 +372,16 @@ The README's Open section gives their causes.
    * - Check
      - Result
    * - setup, func, SS
-     - -71.7 ps at 53 endpoints, the scoreboard look-ups into the ready bits and the credit
-       counters
-   * - hold, func, FF
-     - -33.3 ps at 29 endpoints (-8.3 ps at TT), ``has_credit`` into the hold counter strobes
-   * - hold, shift
-     - -75.2 ps at SS, ``scan_en`` into the skid buffer's scan enables
+     - -14.0 ps at 3 endpoints, the scoreboard look-ups into S1's ready bits
    * - slew
-     - over 0.32 ns at 138 pins at SS, 0.436 ns at worst
-   * - clock slew, TT
-     - 161.5 ps against 60 ps at one hold counter register
+     - over 0.32 ns at 3 pins at SS, 0.342 ns at worst
    * - two-cluster power
      - 70.0% of full load against 40% (power 2), 69.6% in power 6 (top run 22a)
 
-The hand-off database (top run 22a after its ECO) missed setup by 74.3 ps, shift-mode hold by
-14.2 ps, slew at 7 pins and clock slew at 6 fabric clock pins, and passed functional hold.
-
-On run 23a capacitance, clock skew and port skew pass. Timed flat
-with the tile's netlist and the flow's extraction on run 22a's ECO (flat 7), setup misses by 74.3 ps at the slow
-corner and hold by 5.7 ps at the fast corner (the rename inputs into the skid buffer, against the
-flat session's own reference clock arrival). The bench never raises ``test_mode``, so
+On run 24a hold passes at every corner in both modes, and capacitance, clock slew, clock skew and
+port skew pass. Timed flat with the tile's netlist and the flow's extraction (flat 8), setup
+misses by 67.7 ps at the slow corner at 31 endpoints, where a top gate drives a tile
+input at 322 ps of slew, and hold by 7.4 ps at the fast corner at one endpoint (``scan_in[5]``
+into an S1 flop, against the flat session's own reference clock arrival). The bench never raises ``test_mode``, so
 the test clock and reset bypass are covered only by the scan shift simulation. In every scan chain a synchronizer's first stage is followed by its own
 second stage.

@@ -961,3 +961,63 @@ over all layers. Area is the die. The records beside this table give the reports
      - 16, stopped
      - 295.056 x 147.150
      - moosomin_dq_run23.rst
+   * - tile 24
+     - ``dq_tile``, commit 3585cdd's files from an empty build folder on a new machine, 8 threads
+     - routed, ECO, views, whole sign-off
+     - +13.8 (sign-off; flow 30.9 before the ECO, as tile run 9)
+     - 0
+     - +9.8 (sign-off)
+     - 0
+     - 0
+     - 67.392 x 58.590
+     - moosomin_dq_run24.rst
+   * - top 24a
+     - RTL of commit 0d79c70 (the control slave's mend), committed flow at 7 threads, tile run 24's views
+     - global route, no overflow
+     - -31.4 (global routes, unrepaired)
+     - -1,954.2
+     - -5.3
+     - 0
+     - not run
+     - 295.056 x 147.150
+     - moosomin_dq_run24.rst
+   * - top 24a, routed
+     - top 24a's global route detail-routed at 8 threads (1 h 3 min)
+     - routed and finished
+     - -38.4 on the flow's extraction (-38.44 on sign-off's, read by the ECO)
+     - -1,748.2
+     - -15.9
+     - 0
+     - 0 after 13 iterations (router)
+     - 295.056 x 147.150
+     - moosomin_dq_run24.rst
+   * - top 24a, ECO 1
+     - ECO with ``DQ_ECO_KEEP_CRITICAL=75`` (9,601 nets rerouted, 1,227 critical nets kept), 7 threads
+     - routed and finished, whole sign-off
+     - -17.05 on sign-off's extraction (-9.1 on the flow's, +19.6 on the ECO's estimates)
+     - sign-off: 5 endpoints, -55.5
+     - passes functional; shift -2.26 (FF, rst_n)
+     - 0
+     - 0 after 9 iterations (router)
+     - 295.056 x 147.150
+     - moosomin_dq_run24.rst
+   * - top 24a, ECO without setup repair
+     - ECO 1 with ``DQ_ECO_SETUP=0`` (8,965 nets rerouted), 7 threads, side by side with ECO 1
+     - routed and finished, not kept
+     - -38.6 on the flow's extraction
+     - -2,394.5
+     - +5.2
+     - 0
+     - 0 after 8 iterations (router)
+     - 295.056 x 147.150
+     - moosomin_dq_run24.rst
+   * - top 24a, ECO 2
+     - second round on ECO 1 with the same settings (2,067 nets rerouted), 7 threads
+     - routed and finished, whole sign-off
+     - -14.05 on sign-off's extraction (-6.5 on the flow's, +10.9 on the ECO's estimates)
+     - sign-off: 3 endpoints, -23.5
+     - passes in both modes
+     - 0
+     - 0 after 10 iterations (router)
+     - 295.056 x 147.150
+     - moosomin_dq_run24.rst

@@ -1,0 +1,221 @@
+Top run 24: the control slave's mend
+=====================================
+
+Commit 0d79c70 mends four faults of the AHB-Lite control slave (``dq_control`` and
+``dq_control_core``): ``STATUS[1]`` in the data phase of a mask write and in the cycle the core
+leaves reset, a new read request or mask transfer taking the late acknowledge of one abandoned by
+a fabric reset or by an ERROR at a core reset, and the read data reloading during a core reset.
+The change adds two flops (``late_ack_guard``) and a few gates in the fabric domain, none of them
+on a path among the misses below, and is laid out once as top run 24a, from an empty build folder
+on a new machine.
+
+The tile was rebuilt first (tile run 24) with the committed scripts (``make dq_tile-place dq_tile-cts
+dq_tile-grt``, ``make dq_tile-final``, ``make dq_tile-views``, 8 threads) and repeated tile run 9
+and its ECO to the last digit (6_final: setup 30.9 ps, hold 20.3 ps, fast hold -1.4 ps; ECO result
+19,069 cells, clock insertion mean 308.9 ps). Its whole ``signoff run`` gives **SIGNOFF PASS
+dq_tile** (28 checks, setup +13.8 ps, hold +9.8 ps, 2.309 mW).
+
+Global route
+------------
+
+``make moosomin_dq-place moosomin_dq-cts moosomin_dq-grt`` (7 threads, the scripts of commit
+904691d, which are those of commit 88513d2 for these stages, and the tile views of its ECO) took 16 minutes. The flow's report::
+
+   cells 23702, flops 1935, clock gates 1, buffers and inverters 8853, taps 1675
+   Vt share: LVT 30.2%, RVT 51.4%, SLVT 18.4%
+   slow: setup WNS -31.4 ps, TNS -1954.2 ps, hold WNS 7.9 ps, TNS 0.0 ps
+   fast: setup WNS 268.2 ps, TNS 0.0 ps, hold WNS -5.3 ps, TNS -79.2 ps
+   setup violations 143, hold violations 30
+     u_crossbar.s2_payload_north                 27 endpoints, worst   -31.4 ps
+     u_steering.s1_uop                          111 endpoints, worst   -30.9 ps
+   Total wirelength: 492737 um (no overflow after 8 extra rounds)
+
+Run 23a read -32.5 ps at 5 endpoints here with 505,998 um of wire. The netlists differ only in
+the control slave, and placement came out differently: S1's micro-op flops are back among the
+misses (111 endpoints, -30.9 ps), where run 23a had them at -6.2 ps after its route.
+
+Detailed route
+--------------
+
+``make moosomin_dq-final`` (8 threads) routed to no violation after 13 iterations in 1 h 3 min
+(19,286, 6,410, 6,038, 865 and 324 after the first five; run 23a 17 iterations in 2 h 6 min).
+The flow's report on its own extraction::
+
+   Total wire length = 446479 um.
+   slow: setup WNS -38.4 ps, TNS -1748.2 ps, hold WNS 1.8 ps, TNS 0.0 ps
+   fast: setup WNS 262.9 ps, TNS 0.0 ps, hold WNS -15.9 ps, TNS -283.8 ps
+   setup violations 142, hold violations 61
+     u_credits.has_credit                         1 endpoints, worst   -38.4 ps
+     u_credits.has_two_credits                    1 endpoints, worst   -34.9 ps
+     u_crossbar.s2_payload_south                  7 endpoints, worst   -33.5 ps
+     u_steering.s1_uop                          110 endpoints, worst   -33.4 ps
+     u_crossbar.s2_payload_north                 15 endpoints, worst   -31.8 ps
+     u_credits.credits                            1 endpoints, worst   -31.7 ps
+     u_crossbar.s2_port                           2 endpoints, worst   -23.5 ps
+     u_steering.s1_ready                          4 endpoints, worst   -20.6 ps
+   clock pin slew 46.4 ps at u_crossbar.s2_wakeup[77]$_DFFE_PP_/CLK
+
+Run 23a read -67.1 ps (51 endpoints) and 458,724 um here. The look-ups into S2's ready bits,
+run 23a's worst, are at -1.2 ps, and the misses are spread over the credit counters, S1's
+micro-op flops and the crossbar's payload registers, each within 40 ps.
+
+ECO
+---
+
+Two ECO rounds ran side by side on the routed database, 7 threads each, after one extraction by
+sign-off (``signoff run --only parasitics -D variant=base``). Both had every setting of the
+committed top ECO, including ``DQ_ECO_KEEP_CRITICAL=75``, so that nets on paths under 75 ps of
+setup slack keep their wires as neighbours of changed cells. The first (variant ``eco``, the
+command line of ``make moosomin_dq-eco``) repairs setup, and the second (``eco_hold``) had
+``DQ_ECO_SETUP=0`` and repaired only slew, hold and clock pins, to see how much of the earlier
+rounds' loss came from rerouting repaired setup paths. Before any edit, on sign-off's
+extraction, both sessions read setup -38.44 ps and hold -17.67 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Edits
+     - Estimated after repair
+     - Rerouted
+     - Flow's report after the route
+   * - ``eco``
+     - 183 cells resized and 51 buffers for slew, 79 resized (48 of them threshold-voltage swaps)
+       and 4 buffers for setup, 100 hold buffers
+     - setup +19.6 ps, hold +11.8 ps
+     - 9,601 nets (1,227 critical nets kept, 40 swapped cells kept their wires), 0 violations
+       after 9 iterations in 43 minutes
+     - setup -9.1 ps at 3 endpoints (TNS -13.4 ps), hold +13.4 ps slow and +3.0 ps fast,
+       450,148 um, 25,035 cells, SLVT 17.0%
+   * - ``eco_hold``
+     - the same slew and hold edits, no setup repair
+     - setup -38.4 ps, hold +11.8 ps
+     - 8,965 nets (1,850 critical nets kept), 0 violations after 8 iterations
+     - setup -38.6 ps at 182 endpoints (TNS -2,394.5 ps), hold +18.1 ps slow and +5.2 ps fast
+
+The round with setup repair lost 29 ps between its estimates and its route, where run 23a's first
+round, which rerouted every neighbour, lost 160 ps. The round without setup repair kept the
+routed database's setup to 0.2 ps. Keeping the critical nets' wires is what held the route, and
+the setup repair itself is worth keeping, so ``eco`` is the round signed off below and
+``eco_hold`` was not kept.
+
+Sign-off of the first round
+---------------------------
+
+The whole ``signoff run`` on ``eco`` (8 threads, beside the second round below), after the tile's
+own whole run::
+
+   OPEN  slack        setup/func/SS: -0.017053 ns, rename_scoreboard[255] to
+                      u_steering.s1_ready[5]; 5 of 5248 endpoints miss, 0.05549 ns in all
+                      hold/shift/FF: -0.002255 ns, rst_n to u_reset_sync.stage[0][0];
+                      1 of 7182 endpoints
+   OPEN  electrical   slew/func/SS: 3 pins over; worst input531/A 0.412 ns, hold11101/Y 0.4099 ns
+   FAIL  clocks       nothing fails under the pending row moosomin_dq:clocks: remove the row
+   FAIL  record       setup, hold, power, cells, wire length, excepted endpoints off top run 9
+   PASS  the other 26, drc, lvs, routing, equiv, gatesim, crossings, bench, coverage, mutants,
+         power (27.46 mW), ir (0.57% on each rail) and levels among them
+
+Every functional hold item passes, the clock items pass (run 23a had 161.5 ps of clock pin slew),
+and setup misses by 17.1 ps at 5 endpoints, the scoreboard look-ups into S1's ready bits. The
+session of the second round read -9.09 ps of setup on the same extraction, so sign-off's figure
+is 8 ps below the ECO's own reading of it.
+
+Second round
+------------
+
+The second round ran on the first round's database with the committed settings (the command
+line of ``make moosomin_dq-eco-again``, by hand as variant ``eco2`` so that the first stayed
+readable for its sign-off, 7 threads; its variants were then renamed ``eco1`` and ``eco`` as that
+target names them). On sign-off's extraction of the first round the session read setup
+-9.09 ps and hold +3.52 ps. It split 10 heavy nets, swapped 31 barred hold buffers, repaired 110
+slew violations (7 cells resized, 7 buffers), resized 53 cells (29 of them threshold-voltage
+swaps) and added 9 buffers for setup, added 40 hold buffers and 4 in the shift pass, and read
++10.9 ps of setup and +13.5 ps of hold on its estimates. It rerouted 2,067 nets (1,151 critical
+nets kept, 27 swapped cells kept their wires), to no violation after 10 iterations. The flow's
+report::
+
+   slow: setup WNS -6.5 ps, TNS -6.7 ps, hold WNS 19.6 ps, TNS 0.0 ps
+   fast: setup WNS 274.9 ps, TNS 0.0 ps, hold WNS 6.4 ps, TNS 0.0 ps
+   setup violations 2, hold violations 0
+   cells 25232, Vt share: LVT 28.4%, RVT 54.6%, SLVT 16.9%, 451,407 um of wire
+
+Sign-off of the second round
+----------------------------
+
+The whole ``signoff run`` on the second round (variant ``eco``, 10 threads, after the tile's)::
+
+   OPEN  slack        setup/func/SS: -0.014048 ns, rename_scoreboard[242] to
+                      u_steering.s1_ready[6]; 3 of 5248 endpoints miss, 0.02351 ns in all
+   OPEN  electrical   slew/func/SS: 3 pins over; worst _19996_/Y 0.3421 ns, input455/A 0.3244 ns
+   FAIL  clocks       nothing fails under the pending row moosomin_dq:clocks: remove the row
+   FAIL  record       setup, hold, power, cells, wire length, excepted endpoints off top run 9
+   PASS  the other 26, drc, lvs, routing, equiv, gatesim, crossings, bench, coverage, mutants,
+         power (27.50 mW), ir (0.56% VDD, 0.57% VSS) and levels among them
+   figures: setup_slack_ns=-0.014048 hold_slack_ns=0.016408 wire_length_um=4.5141e+05
+
+Every hold item passes in both modes (the first round's shift-mode miss at ``rst_n`` is mended),
+and the slew pins are others than the first round's. The pending row of the clock items was
+removed afterwards, and ``signoff run --only clocks`` on the same database then passed all 13
+items.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sign-off item
+     - Run 23a, no ECO
+     - Run 24a, first round
+     - Run 24a, second round
+   * - setup, func, SS
+     - -71.7 ps, 53 endpoints
+     - -17.1 ps, 5 endpoints
+     - -14.0 ps, 3 endpoints
+   * - hold, func, FF
+     - -33.3 ps, 29 endpoints
+     - passes
+     - passes
+   * - hold, shift
+     - -75.2 ps at SS
+     - -2.3 ps at FF, 1 endpoint
+     - passes
+   * - slew over 0.32 ns
+     - 138 pins, 0.436 ns
+     - 3 pins, 0.412 ns
+     - 3 pins, 0.342 ns
+   * - clock pin slew
+     - 161.5 ps at TT
+     - passes
+     - passes
+
+Project checks
+--------------
+
+On the second round with the tile's ECO (tile run 24), the steps of ``make signoff-checks`` one by
+one:
+
+- Flat timing (flat 8) fails: setup -67.7 ps at the slow corner (31 endpoints, TNS -685.3 ps)
+  and hold -7.4 ps at the fast corner (1 endpoint). The worst path runs from
+  ``u_crossbar.s2_target[3]`` through a top OR3x1 that drives 20.7 fF at 322 ps of slew into a
+  pin of tile 1, where the tile's input hold buffer takes 218.6 ps, to the tile's allocation
+  pointer. The tile's Liberty view does not carry that load and slew, so the top's sign-off
+  passes the same path. On the first round flat timing read -64.4 ps and -10.4 ps.
+- The scan shift simulations pass: the top's 8 chains hold 2,908, six of 2,902 and 2,895 flops,
+  and the tile's chains pass.
+- The floorplan checks pass: top SLVT 16.9% of 25,224 cells, channels within 10 um, die 295.06 x
+  147.15 um; tile SLVT 7.0%, utilization 70.7% routed, and the placed tile.
+- ``make handoff`` builds and reads back every view. On the netlist and parasitics of the
+  hand-off, the top's slow functional constraints read setup -14.0 ps and every other mode and
+  corner passes, as in sign-off (hold +16.4 ps at the fast corner).
+- IR maps: top 3.92 mV (0.56%) on VDD and 3.99 mV (0.57%) on VSS, tile 1.27 mV (0.18%) and
+  1.14 mV (0.16%), at full-load power; the pictures in runs/ are these.
+
+Not run or not checked
+----------------------
+
+- The cause of the 8 ps between the ECO session's reading of sign-off's extraction and sign-off's
+  own setup figure was not traced, and no third ECO round was run.
+- The slew at the tile input in the flat path was not compared with the tile's Liberty view's
+  characterized range.
+- ``make signoff`` did not run as one command; its steps ran as listed above. The second ECO round
+  ran by hand as variant ``eco2`` and was renamed, where ``make moosomin_dq-eco-again`` copies the
+  first round to ``eco1`` and writes ``eco``; both read the same database and settings at 7
+  threads, and whether the make target repeats it to the last digit was not run.

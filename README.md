@@ -9,28 +9,32 @@ times, and the top `moosomin_dq` with the input stage, steering, the distributio
 AHB-Lite control slave.
 
 The design is **not signed off**. The tile is signed off: rebuilt from an empty build folder by
-the committed scripts (tile run 9, which repeats tile run 8 and its ECO, "tile ECO 4", to the last
-digit), it gives **SIGNOFF PASS dq_tile** in a whole `signoff run` (28 checks, repeated after the
-tile bench's change of commit c38ce64). The top is not. Its latest signed run is top run 23a before
-any ECO, on the RTL of commit a47e501, which keeps the skid buffer's read selection apart from
-S1's load multiplexer in synthesis (runs/moosomin_dq_run23.rst). Its whole `signoff run` gives
-**SIGNOFF FAIL** with 26 checks passing (drc, lvs, routing, ir, power, equiv, gatesim, levels,
-bench and mutants among them): setup at SS misses by 71.7 ps at 53 endpoints (the scoreboard
-look-ups into the ready bits; run 22a had 304 endpoints at -129.2 ps before its ECO), hold by
-33.3 ps at FF and by 75.2 ps in shift mode, slew at 138 pins, clock slew at one hold counter
-register, and `record` fails because the recorded top is run 9. S1's load enable, which held
-every top miss of run 22a, no longer misses. Every ECO round so far has lost 100 to 160 ps of
-setup in the reroute of about 10,000 nets around its edits; run 23a's first round read +11.1 ps
-on its estimates and -149.2 ps after its route, so it was not signed off, and its later rounds
-have no routed result yet. The last top that went through an ECO and its scripts is run 22a
-(setup -74.3 ps after its ECO), which the hand-off and the picture below come from.
+the committed scripts (tile runs 9 and 24, which repeat tile run 8 and its ECO, "tile ECO 4", to
+the last digit), it gives **SIGNOFF PASS dq_tile** in a whole `signoff run` (28 checks). The top
+is not. Its latest run is top run 24a, on the RTL of commit 0d79c70 (the control slave's mend of
+STATUS[1], of a late acknowledge after an abandoned request and of the read data during a core
+reset), laid out from an empty build folder with the files of commit 904691d and taken through
+two ECO rounds (runs/moosomin_dq_run24.rst). Its whole `signoff run` gives **SIGNOFF FAIL** with
+26 checks passing (drc, lvs, routing, ir, power, equiv, gatesim, crossings, levels, bench and
+mutants among them): setup at SS misses by **14.0 ps at 3 endpoints** (the scoreboard look-ups
+into S1's ready bits), slew is over its limit at 3 pins (0.342 ns at worst, against 0.32), the
+clock items pass (the run flagged their stale pending row, since removed), and `record` fails
+because the recorded top is run 9. Hold passes at every corner in both modes. The ECO now keeps the wires of
+nets on setup-critical paths when a neighbouring cell changes, and its first round lost 29 ps
+between its estimates and its route where run 23a's lost 160 ps. Flat timing of both levels reads
+-67.7 ps of setup at 31 endpoints, where a top gate drives a tile input at 322 ps of slew.
 
-![Routed top (top run 22a after its ECO, the latest hand-off): M7 north over the tiles, M6 along the strips and the spine](runs/moosomin_dq_routed.png)
+![Routed top (top run 24a after its second ECO round, the latest hand-off): M7 north over the tiles, M6 along the strips and the spine](runs/moosomin_dq_routed.png)
 
 ## Targets and results
 
 Each figure names its run in the last column; runs/ holds the records and runs/runs.rst the
-table of runs. Tile run 8 ran the scripts of commit 460de31 and its ECO (tile ECO 4) those of
+table of runs. Tile run 24 ran the files of commit 3585cdd from an empty build folder (the tile's
+flow is unchanged since). Top run 24a ran the RTL of commit 0d79c70 and the flow of commit 904691d
+(its stages to the route are those of commit 88513d2, the same there), its two ECO rounds by hand
+with the command lines of `make moosomin_dq-eco` and `make moosomin_dq-eco-again` of that commit,
+and its sign-off, flat timing ("flat 8"), scan shift, floorplan check, IR maps and hand-off the
+files of the commit that records it (runs/moosomin_dq_run24.rst). Tile run 8 ran the scripts of commit 460de31 and its ECO (tile ECO 4) those of
 commit 369cd39. Top run 9 ran those of commit 9f75a71 through its global route, on the RTL of
 commit d889b24 (the later assertion changes no logic). Top runs 10 and 11 ran those of commits
 369cd39 and 20ae44d through the global route, on the RTL of commit 17c050f. Run 11's route ran
@@ -47,8 +51,8 @@ RTL changes measured on the synthesized netlists.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Core clock 800 MHz, setup at SS with 5% OCV | slack not negative at sign-off | tile +13.8 ps; **top -71.7 ps** on run 23a before any ECO (53 endpoints, the scoreboard look-ups into the ready bits and the credit counters; commit a47e501), the best figure on the present RTL; run 22a -129.2 ps before its ECO and -74.3 ps after it; run 21b -58.9 ps before any ECO on the older RTL; run 23a's first ECO round -149.2 ps on the flow's extraction after its route (not signed off); flat -74.3 ps on run 22a's ECO | tile ECO 4 and tile run 9, top runs 23a, 22a and 21b, flat 7 |
-| Hold | slack not negative | tile +9.8 ps; top run 23a before any ECO **-33.3 ps** at FF (29 endpoints, hold counter strobes) and **-75.2 ps** in shift mode (scan_en), both kinds mended by each ECO round so far; run 22a after its ECO: functional hold passes at every corner, **-14.2 ps** in shift mode at hwdata[7]; flat on run 22a's ECO +2.7 ps at slow and **-5.7 ps** at fast (39 endpoints, rename inputs into the skid buffer against the flat session's own reference clock arrival) | tile ECO 4 and tile run 9, top runs 23a and 22a, flat 7 |
+| Core clock 800 MHz, setup at SS with 5% OCV | slack not negative at sign-off | tile +13.8 ps; **top -14.0 ps** on run 24a after its second ECO round (3 endpoints, the scoreboard look-ups into S1's ready bits; -17.1 ps after its first round), the best figure so far; run 23a -71.7 ps before any ECO, run 22a -74.3 ps after its ECO; **flat -67.7 ps** on run 24a's second round (31 endpoints, S2's target into tile 1's allocation pointer through a top gate at 322 ps of slew) | tile ECO 4, tile runs 9 and 24, top runs 24a, 23a and 22a, flat 8 |
+| Hold | slack not negative | tile +9.8 ps; top run 24a after its second ECO round passes at every corner in both modes (sign-off); **flat -7.4 ps** at the fast corner at one endpoint (scan_in[5] into an S1 flop, against the flat session's reference clock arrival), +11.7 ps at slow | tile ECO 4, tile runs 9 and 24, top run 24a, flat 8 |
 | Micro-ops accepted per cycle | 4 | 4.0 (`accept_rate`) | bench, `workload` |
 | Drained per tile per cycle | 2 | 2.0 (`drain_rate_per_tile`) | bench, `drain_burst` |
 | Ready micro-op, port to drain | at most 8 cycles | 7 in every case (`ready_latency_cycles`; 6 with an open block gate before commit 57abbf3) | bench, `latency` |
@@ -56,55 +60,49 @@ RTL changes measured on the synthesized netlists.
 | Top channels | at most 10 um | west 9.936, spine 9.990, strips 9.990 um; gaps 5.184 um | top 6 |
 | Tile outline (`die_area_um2` goal) | 67.392 x 58.590 um for 62% utilization, at most 3,949.0 um2 | 67.392 x 58.590 um, 3,948.5 um2 | tile 7 |
 | Top outline (`die_area_um2` goal) | 295.056 x 147.150 um, channels of at most 10 um, at most 43,418.0 um2 | 295.056 x 147.150 um (2.01:1), 43,417.5 um2 | top 6 |
-| SLVT share | at most 35% of cells | tile 7.0% of 19,069, top 15.8% of 24,804 (floorplan check on the routed databases) | tile ECO 4, top run 22a's ECO |
-| Routing | no overflow, no violation | tile 0 and 0 (7,207 nets rerouted, seven iterations); top run 22a 0 overflow, 0 violations after 17 iterations and its ECO after 10 (10,618 nets rerouted); top run 21b 0 overflow after 11 rounds with M4 and M6 given more tracks, 0 violations after 22 iterations, its ECO rounds after 22 and 14; **top run 12 stopped at the global route with 134 overflow**, **top run 22f with overflow after 30 rounds**; runs 11, 14, 17 and 18b routed without overflow (records in runs/) | tile ECO 4 and tile run 9, top runs 22a, 22f, 21b, 12 |
+| SLVT share | at most 35% of cells | tile 7.0% of 19,069, top 16.9% of 25,224 (floorplan check on the routed databases) | tile ECO 4, top run 24a's second ECO round |
+| Routing | no overflow, no violation | tile 0 and 0 (7,207 nets rerouted, seven iterations); top run 24a 0 overflow after 8 extra rounds, 0 violations after 13 iterations, its ECO rounds after 9 (9,601 nets rerouted) and 10 (2,067 nets); top run 22a 0 and 0 after 17 iterations; **top run 12 stopped at the global route with 134 overflow**, **top run 22f with overflow after 30 rounds** (records in runs/) | tile ECO 4 and tile runs 9 and 24, top runs 24a, 22a, 22f, 12 |
 | Idle power | at most 18% of full load | 14.6% (routed netlists with their parasitics, top run 22a's ECO); 14.5% on run 21b's second round; 12.6% (synthesized, before and after the slot load change) | power 6, power 4, power 5 |
 | Two clusters at full rate | at most 40% of full load | **69.6%, missed** (routed netlists with their parasitics: 24.501 of 35.180 mW); 69.8% on run 21b's second round; 69.2 to 72.5% in three attempts, 68.6% synthesized; 48.0% would remain with no rate-proportional energy at all | power 6, power 4, power attempts, power 5 |
-| Static IR drop at 1.25x full load | at most 3% per rail (0.8% tile, 1.6% top) | at full-load power, tile 0.18% VDD, 0.16% VSS and top 0.58% VDD, 0.63% VSS (`make ir-map` on sign-off's analyses); at 1.25 times, by linear scaling, tile 0.23% and 0.21%, top 0.73% and 0.79%; maps in runs/ | tile ECO 4, top run 22a's ECO |
-| Mutants | 26 of 30, and 14 of 20 in control logic | top draw 29 of 30 and 16 of 20 (run 22a's sign-off, the draw of the changed RTL); tile draw 30 of 30 and 15 of 20 with the tile's own bench, 29 and 14 without it (a release counts only the latter) | top 22a, tile ECO, tile bench |
-| Coverage | 90% of lines and branches | top 100% of lines, 98.0% of branches; tile instance 98.5% and 91.5% with the test clock arm excluded | top 8, tile 7 |
-| Clocks | skew and port skew from sign-off | tile passes; top run 23a before any ECO: **clock pin slew 161.5 ps at TT against 60** at `u_steering.hold_strobe[0]`, which the tree hung on a trunk net, every other clock item passes; run 22a after its ECO 77.2 ps at 6 fabric clock pins | tile ECO 4, top runs 23a and 22a |
-| Cells | planned 23,000 a tile, 15,000 top, 199,000 placed | 15,402 a tile and 21,479 top at placement (taps included), 144,695 in all; after routing and the ECOs 19,069 a tile and 24,804 top, 177,356 in all | tile 7, top run 9, tile ECO 4, top run 22a's ECO |
-| Sign-off | SIGNOFF PASS at both levels | **tile: SIGNOFF PASS** (28 checks, on tile ECO 4 with the bench of commit c38ce64); **top: SIGNOFF FAIL** on run 23a before any ECO, 26 checks pass (drc, lvs, routing, ir, power, equiv, gatesim, levels and mutants among them), slack, electrical and clocks open, `record` off the recorded run 9 | tile ECO 4, top run 23a |
+| Static IR drop at 1.25x full load | at most 3% per rail (0.8% tile, 1.6% top) | at full-load power, tile 0.18% VDD, 0.16% VSS and top 0.56% VDD, 0.57% VSS (`make ir-map` on sign-off's analyses); at 1.25 times, by linear scaling, tile 0.23% and 0.20%, top 0.70% and 0.71%; maps in runs/ | tile run 24, top run 24a's second ECO round |
+| Mutants | 26 of 30, and 14 of 20 in control logic | top draw 29 of 30 and 15 of 20 (the draw of commit 0d79c70's RTL, in sign-off's function checks and in run 24a's whole sign-off); tile draw 30 of 30 and 15 of 20 with the tile's own bench, 29 and 14 without it (a release counts only the latter) | top 24a, tile ECO, tile bench |
+| Coverage | 90% of lines and branches | top 100% of lines, 98.7% of branches (commit 0d79c70's RTL and bench); tile instance 98.5% and 91.5% with the test clock arm excluded | top 24a, tile 7 |
+| Clocks | skew and port skew from sign-off | tile passes; top run 24a after its ECO rounds passes every clock item (run 23a before any ECO had 161.5 ps of clock pin slew at a hold counter strobe) | tile ECO 4, top run 24a |
+| Cells | planned 23,000 a tile, 15,000 top, 199,000 placed | 15,402 a tile and 21,479 top at placement (taps included), 144,695 in all; after routing and the ECOs 19,069 a tile and 25,232 top (run 24a), 177,784 in all | tile 7, top run 9, tile ECO 4, top run 24a |
+| Sign-off | SIGNOFF PASS at both levels | **tile: SIGNOFF PASS** (28 checks, tile run 24, the rebuilt tile ECO 4); **top: SIGNOFF FAIL** on run 24a after its second ECO round, 26 checks pass (drc, lvs, routing, ir, power, equiv, gatesim, crossings, levels and mutants among them), slack (setup -14.0 ps) and electrical (slew at 3 pins) open, the clock items pass (the run failed `clocks` only for its stale pending row, since removed), and `record` fails off the recorded run 9 | tile run 24, top run 24a |
 
 ## Open
 
-- **Top setup: -71.7 ps at SS** on top run 23a before any ECO (53 endpoints). Top run 22a's
-  misses (S1's load enable, 304 endpoints at -129.2 ps before its ECO) came from synthesis
-  merging the skid buffer's read selection with S1's load, so that the late enable reached 576
-  pins and ran from steering west to the skid buffer and back. Commit a47e501 keeps `next_uop` a
-  net of its own, and S1's flops dropped out of the misses (runs/moosomin_dq_run23.rst). The
-  paths left are the scoreboard look-ups from `rename_scoreboard`, which arrives late at the west
-  edge, into S1's and S2's ready bits, and the credit counters. Attempts recorded: three ECO rounds
-  on run 21b, the skid slot enable (run 22a), steering registers fixed in the spine (runs 22b,
-  22f, 22g), a third skid slot (22e), S1's load multiplexer (23a) and a steering copy of S1's
-  source fields (23b, worse on the global routes).
-- **ECO reroute.** Every ECO round so far has lost 100 to 160 ps of setup between its repaired
-  estimates and its routed result, because it unroutes the nets of every changed cell and of
-  every cell within 2 um of one, about 10,000 nets. Run 23a's first round read +11.1 ps on its
-  estimates and -149.2 ps routed, so it was not signed off. Two changes are in the ECO script: a
-  cell that only changed its threshold voltage keeps its wires (the kit's flavours share their pin
-  shapes), and, with `DQ_ECO_KEEP_CRITICAL`, a net on a path within that slack keeps its wires as
-  a neighbour. The second round (the first change) was stopped in its detailed route at 16
-  violations; the third (both) had not finished routing at this landing, and the option is not
-  set in the committed top ECO.
-- **Top hold**: on run 23a before any ECO, -33.3 ps at FF (29 endpoints, `has_credit` into the
-  hold counter strobes) and -75.2 ps in shift mode (scan_en into the skid buffer). Each earlier ECO
-  round mended both kinds. The ECO's shift pass now gives every input sign-off's shift-mode
-  budget, which times the AHB-Lite inputs into the fabric registers (run 22a's -14.2 ps at
-  `hwdata[7]`), and has no signed-off result yet.
-- **Top slew** on run 23a before any ECO: over 0.32 ns at 138 pins at SS (0.436 ns at worst);
-  run 22a after its ECO 7 pins. Capacitance passes.
-- **Top clock slew**: 161.5 ps at TT at `u_steering.hold_strobe[0]`, which clock tree synthesis
-  hung on a trunk net of the block clock (run 23a). The ECO now splits register clock pins over
-  50 ps at the slow corner off their net behind a buffer beside them; run 22a's fabric leaf (77.2
-  ps) was of the same kind.
-- In run 22a's whole sign-off the tile's sign-off ran at the same time, so `levels` found no tile
-  report (it passes on its own afterwards) and the power check counted the tiles as 0 mW (the
-  run's power figure, 8.89 mW, leaves them out). The power and IR items were run again on their
-  own once the tile's report stood (see runs/moosomin_dq_run22.rst).
-- `record` fails on run 22a because runs/signoff.csv records top run 9; no top since has been
+- **Top setup: -14.0 ps at SS** on top run 24a after its second ECO round (3 endpoints, the
+  scoreboard look-ups from `rename_scoreboard`, which arrives late at the west edge, into S1's
+  ready bits; sign-off). The ECO sessions read sign-off's own extraction 8 ps above sign-off
+  (-9.09 against -17.05 ps on the first round), so the second round's repair, which read +10.9 ps
+  on its estimates, stopped short of these endpoints. The cause of that difference (the input
+  ports' reference clock arrival is one candidate) was not traced. Attempts recorded: three ECO
+  rounds on run 21b, the skid slot enable (run 22a), steering registers fixed in the spine (runs
+  22b, 22f, 22g), a third skid slot (22e), S1's load multiplexer (23a), a steering copy of S1's
+  source fields (23b, worse on the global routes) and the ECO that keeps critical nets' wires
+  (24a).
+- **Flat timing: -67.7 ps of setup** at 31 endpoints (flat 8, the flow's extraction of both
+  levels): S2's target into tile 1's allocation pointer, through a top OR3x1 that drives 20.7 fF
+  into a tile input at 322 ps of slew, where the tile's hold buffers at that input then take
+  218 ps. The tile's Liberty view does not carry that load and slew, so the top's sign-off passes
+  the same path. Hold misses flat by 7.4 ps at the fast corner at one endpoint (`scan_in[5]` into
+  an S1 flop, against the flat session's own reference clock arrival).
+- **Top slew**: over 0.32 ns at 3 pins at SS on run 24a's second round (0.342 ns at worst at
+  `_19996_/Y`); the second round mended the first round's 3 pins and left these. Capacitance
+  passes.
+- **ECO reroute.** The ECO unroutes the nets of every changed cell and of every cell within 2 um
+  of one. Earlier rounds lost 100 to 160 ps of setup in that reroute; with the nets on paths
+  under 75 ps of setup slack keeping their wires as neighbours (`DQ_ECO_KEEP_CRITICAL=75`, now
+  set for the top), run 24a's first round lost 29 ps (+19.6 ps estimated, -9.1 ps on the flow's
+  extraction after its route). A round without setup repair (`DQ_ECO_SETUP=0`) kept setup
+  within 0.2 ps of the routed database and was not kept.
+- `record` fails on run 24a because runs/signoff.csv records top run 9; no top since has been
   recorded, since none is signed off.
+- The whole sign-off of run 24a's second round failed `clocks` only on the pending row of the
+  clock items, under which nothing failed any more. The row has been removed, and `signoff run
+  --only clocks` on the same database then passed all 13 items.
 - Top run 18b's whole sign-off had failed `equiv` and `gatesim` against a stale synthesized
   netlist of the `base` variant (top run 11's); with `base` synthesized again both passed, and on
   run 21b, whose build synthesized `base` itself, both pass in the whole run.
@@ -121,17 +119,16 @@ RTL changes measured on the synthesized netlists.
   any edit, the first round read setup 3 ps from sign-off (-61.9 against -58.9 ps) and the second
   10 ps (-130.0 against -119.6 ps); after their routes sign-off read 131 ps and 124 ps below the
   ECO's repaired estimates, the difference being the rerouted nets' routes (see Top setup).
-- `make signoff` has not yet run from a clean checkout as one command. Its tile half ran as
-  separate targets (tile run 8 and tile ECO 4, and again tile run 9). In tile run 9 the installed
-  openroad ended with signal 11 as it exited after the ECO script had written both of its results;
-  the ECO step now stands in that case only when the script printed its last line (`eco: done`),
-  and the cause inside openroad was not traced. On top run 22a's ECO the scripts of `make signoff`
-  ran one by one: the whole sign-off runs of both levels, flat timing (flat 7: -74.3 ps setup at
-  slow, -5.7 ps hold at fast), the top's scan shift (passed, 8 chains of 2,900 to 2,907 flops),
-  the floorplan check (SLVT 15.8%, channels within 10 um), the hand-off, the IR maps and power of
-  the three workloads, and the four-state reset simulation on the changed RTL (passed), each with
-  its result in runs/moosomin_dq_run22.rst. The tile's scan shift and floorplan checks were not run
-  again, since the tile's database did not change.
+- `make signoff` has not yet run from a clean checkout as one command. For top run 24a both
+  levels were rebuilt from an empty build folder with the committed targets (the top's two ECO
+  rounds with their command lines by hand, so that the first stayed readable for its sign-off), and
+  the steps of `make signoff-checks` then ran one by one on the result: the whole sign-off runs of
+  both levels, flat timing, the scan shift of both levels (passed; the top's 8 chains hold 2,895 to
+  2,908 flops), the floorplan checks (SLVT 16.9%, channels within 10 um), the hand-off and the IR
+  maps, each with its result in runs/moosomin_dq_run24.rst, and the four-state reset simulation on
+  the changed RTL (passed). In tile run 9 the installed openroad ended with signal 11 as it exited
+  after the ECO script had written both of its results; the ECO step stands in that case only when
+  the script printed its last line (`eco: done`), and the cause inside openroad was not traced.
 - The router cut two tile nets and 24 top nets inside their own pins, which made the ECO's
   incremental route stop with DRT-1231. The ECO now reroutes those nets, and the tile's ECO route
   is incremental: on tile run 8 it rerouted 7,207 nets without a stop, in 1 h 47 min, no faster
@@ -150,15 +147,22 @@ RTL changes measured on the synthesized netlists.
   to drain in write order, which catches a wrong age-matrix update on a write (seen to fail on two
   such faults) but kills no drawn survivor. Three reset faults of the control slave outside the
   draw (`core_active_last` reset to 1 or never reset, `mask_request` never reset) pass every run.
+  The draw of commit 0d79c70's RTL adds one control survivor, `mask_dirty` reset to 0: the
+  fabric then starts the mask transfer from the core's leaving reset instead of from its own, which
+  sends the same value within the same bounds and differs at the ports only in `STATUS[1]` while
+  `STATUS[0]` is 1, where the interface leaves it free, so no port test can catch it.
 - Weaknesses that no check judges. Hold repair may place a buffer between a synchronizer's two
   stages, which the chain trace does not look for. Capture with `test_mode` high is timed by
   neither sign-off mode. The handshakes' behaviour under a reset in mid-transfer is left to the
-  bench's `core_reset`, `fabric_reset` and `mask_changes` tests.
+  bench's `core_reset`, `fabric_reset` and `mask_changes` tests and, for the core side's read
+  data, to `make formal-control`. The two cycles that `late_ack_guard` holds new requests back
+  after an abandoned one cover a late acknowledge at the nominal clock rates only, by the
+  reasoning in its comment, which no check times.
 - The bench never raises `test_mode`, so the test clock and reset bypass are covered only by the
   scan shift simulation.
-- The hand-off (`make handoff`) is built from the ECO variants: tile ECO 4 and top run 21b's
-  second ECO round, which is not signed off.
-- Cell count: 144,695 placed (177,438 after routing and the ECOs) against the planned 199,000, with
+- The hand-off (`make handoff`) is built from the ECO variants: tile ECO 4 (rebuilt in tile run
+  24) and top run 24a's second ECO round, which is not signed off.
+- Cell count: 144,695 placed (177,784 after routing and the ECOs) against the planned 199,000, with
   `ENTRIES` at 26, the largest accepted value. No logic is added to reach a size. The
   specification's `cells` limits (32,000 for the tile, 38,000 for the top) are about twice each
   level's own synthesized count.
