@@ -351,10 +351,14 @@ limits idle power to 18% and two-cluster power to 40% of full-load power.
      - 25.154 mW (70.0%)
      - 5.295 mW (14.7%)
      - power 2
+   * - tile ECO 4 and top run 24a's second ECO round (the hand-off), routed, with SPEF
+     - 35.391 mW
+     - 24.599 mW (69.5%)
+     - 5.149 mW (14.5%)
+     - power 7
 
-Idle power meets its limit and two-cluster power misses it. Power 2 read the first top ECO round,
-not the second round that is handed off, whose added hold and repair buffers were not measured by
-the power script. Glitch power is not counted in either run. The tile's sign-off run gives 2.38 mW
+Idle power meets its limit and two-cluster power misses it. Power 7 read the databases that are
+handed off. Glitch power is not counted in any run. The tile's sign-off run gives 2.38 mW
 for one tile on the sign-off workload (tile ECO 4; 2.31 mW in the installed tool, tile run 9). The figures are from the README's Targets and
 results, the record Power on the synthesized netlists (sections Results and Routed netlists
 (power 2)) and the table of Moosomin-DQ runs.
@@ -376,7 +380,7 @@ sign-off run). The README's Open section gives their causes.
    * - slew
      - over 0.32 ns at 3 pins at SS, 0.342 ns at worst
    * - two-cluster power
-     - 70.0% of full load against 40% (power 2), 69.6% in power 6 (top run 22a)
+     - 69.5% of full load against 40% (power 7, top run 24a), 69.6% in power 6 (top run 22a)
 
 On run 24a hold passes at every corner in both modes, and capacitance, clock slew, clock skew and
 port skew pass. Timed flat with the tile's netlist and the flow's extraction (flat 8), setup

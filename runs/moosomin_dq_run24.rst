@@ -205,6 +205,10 @@ one:
 - ``make handoff`` builds and reads back every view. On the netlist and parasitics of the
   hand-off, the top's slow functional constraints read setup -14.0 ps and every other mode and
   corner passes, as in sign-off (hold +16.4 ps at the fast corner).
+- Power of the three workloads on the routed netlists with their parasitics (power 7, ``make
+  power-final POWER_TARGETS=--targets``): full load 35.391 mW, two clusters 24.599 mW (69.5%,
+  against 40%, missed) and idle 5.149 mW (14.5%, against 18%, met); the script fails on the
+  two-cluster target, as on run 22a (69.6%).
 - IR maps: top 3.92 mV (0.56%) on VDD and 3.99 mV (0.57%) on VSS, tile 1.27 mV (0.18%) and
   1.14 mV (0.16%), at full-load power; the pictures in runs/ are these.
 

@@ -33,8 +33,8 @@ table of runs. Tile run 24 ran the files of commit 3585cdd from an empty build f
 flow is unchanged since). Top run 24a ran the RTL of commit 0d79c70 and the flow of commit 904691d
 (its stages to the route are those of commit 88513d2, the same there), its two ECO rounds by hand
 with the command lines of `make moosomin_dq-eco` and `make moosomin_dq-eco-again` of that commit,
-and its sign-off, flat timing ("flat 8"), scan shift, floorplan check, IR maps and hand-off the
-files of the commit that records it (runs/moosomin_dq_run24.rst). Tile run 8 ran the scripts of commit 460de31 and its ECO (tile ECO 4) those of
+and its sign-off, flat timing ("flat 8"), scan shift, floorplan check, IR maps, hand-off and
+power script ("power 7") the files of commit 4b515d0, which records it (runs/moosomin_dq_run24.rst). Tile run 8 ran the scripts of commit 460de31 and its ECO (tile ECO 4) those of
 commit 369cd39. Top run 9 ran those of commit 9f75a71 through its global route, on the RTL of
 commit d889b24 (the later assertion changes no logic). Top runs 10 and 11 ran those of commits
 369cd39 and 20ae44d through the global route, on the RTL of commit 17c050f. Run 11's route ran
@@ -62,8 +62,8 @@ RTL changes measured on the synthesized netlists.
 | Top outline (`die_area_um2` goal) | 295.056 x 147.150 um, channels of at most 10 um, at most 43,418.0 um2 | 295.056 x 147.150 um (2.01:1), 43,417.5 um2 | top 6 |
 | SLVT share | at most 35% of cells | tile 7.0% of 19,069, top 16.9% of 25,224 (floorplan check on the routed databases) | tile ECO 4, top run 24a's second ECO round |
 | Routing | no overflow, no violation | tile 0 and 0 (7,207 nets rerouted, seven iterations); top run 24a 0 overflow after 8 extra rounds, 0 violations after 13 iterations, its ECO rounds after 9 (9,601 nets rerouted) and 10 (2,067 nets); top run 22a 0 and 0 after 17 iterations; **top run 12 stopped at the global route with 134 overflow**, **top run 22f with overflow after 30 rounds** (records in runs/) | tile ECO 4 and tile runs 9 and 24, top runs 24a, 22a, 22f, 12 |
-| Idle power | at most 18% of full load | 14.6% (routed netlists with their parasitics, top run 22a's ECO); 14.5% on run 21b's second round; 12.6% (synthesized, before and after the slot load change) | power 6, power 4, power 5 |
-| Two clusters at full rate | at most 40% of full load | **69.6%, missed** (routed netlists with their parasitics: 24.501 of 35.180 mW); 69.8% on run 21b's second round; 69.2 to 72.5% in three attempts, 68.6% synthesized; 48.0% would remain with no rate-proportional energy at all | power 6, power 4, power attempts, power 5 |
+| Idle power | at most 18% of full load | 14.5% (routed netlists with their parasitics, top run 24a's second ECO round: 5.149 of 35.391 mW); 14.6% on run 22a's ECO; 12.6% (synthesized, before and after the slot load change) | power 7, power 6, power 5 |
+| Two clusters at full rate | at most 40% of full load | **69.5%, missed** (routed netlists with their parasitics, top run 24a's second ECO round: 24.599 of 35.391 mW); 69.6% on run 22a's ECO; 69.2 to 72.5% in three attempts, 68.6% synthesized; 48.0% would remain with no rate-proportional energy at all | power 7, power 6, power attempts, power 5 |
 | Static IR drop at 1.25x full load | at most 3% per rail (0.8% tile, 1.6% top) | at full-load power, tile 0.18% VDD, 0.16% VSS and top 0.56% VDD, 0.57% VSS (`make ir-map` on sign-off's analyses); at 1.25 times, by linear scaling, tile 0.23% and 0.20%, top 0.70% and 0.71%; maps in runs/ | tile run 24, top run 24a's second ECO round |
 | Mutants | 26 of 30, and 14 of 20 in control logic | top draw 29 of 30 and 15 of 20 (the draw of commit 0d79c70's RTL, in sign-off's function checks and in run 24a's whole sign-off); tile draw 30 of 30 and 15 of 20 with the tile's own bench, 29 and 14 without it (a release counts only the latter) | top 24a, tile ECO, tile bench |
 | Coverage | 90% of lines and branches | top 100% of lines, 98.7% of branches (commit 0d79c70's RTL and bench); tile instance 98.5% and 91.5% with the test clock arm excluded | top 24a, tile 7 |
@@ -106,8 +106,8 @@ RTL changes measured on the synthesized netlists.
 - Top run 18b's whole sign-off had failed `equiv` and `gatesim` against a stale synthesized
   netlist of the `base` variant (top run 11's); with `base` synthesized again both passed, and on
   run 21b, whose build synthesized `base` itself, both pass in the whole run.
-- **Two-cluster power is 69.8% of full load** against 40% on the routed netlists with their
-  parasitics (power 4, runs/power_routed.rst; 70.0% in power 2). The energy per accepted micro-op
+- **Two-cluster power is 69.5% of full load** against 40% on the routed netlists with their
+  parasitics (power 7 on top run 24a; 69.8% in power 4, runs/power_routed.rst; 70.0% in power 2). The energy per accepted micro-op
   by unit (runs/power_breakdown.rst) shows that with no rate-proportional energy at all the ratio
   would still be 48.0%: the top's idle power and the six disabled tiles weigh against a busy
   tile's fixed part, which both workloads share at four micro-ops a cycle. Three attempts
