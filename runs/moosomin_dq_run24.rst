@@ -215,8 +215,12 @@ one:
 Not run or not checked
 ----------------------
 
-- The cause of the 8 ps between the ECO session's reading of sign-off's extraction and sign-off's
-  own setup figure was not traced, and no third ECO round was run.
+- The 8 ps between the ECO session's reading of sign-off's extraction and sign-off's own setup
+  figure was not measured apart. The worst paths start at ``rename_scoreboard``, whose input delay
+  the ECO session takes from the reference register named in the flow's written constraints
+  (``u_crossbar.s2_payload_north[72]`` on the second round), while sign-off picks its own at the
+  routed database's mean clock arrival (``u_steering.hold_count[118]``, 548.4 ps at SS). No third
+  ECO round was run.
 - The slew at the tile input in the flat path was not compared with the tile's Liberty view's
   characterized range.
 - ``make signoff`` did not run as one command; its steps ran as listed above. The second ECO round

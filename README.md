@@ -77,8 +77,12 @@ RTL changes measured on the synthesized netlists.
   scoreboard look-ups from `rename_scoreboard`, which arrives late at the west edge, into S1's
   ready bits; sign-off). The ECO sessions read sign-off's own extraction 8 ps above sign-off
   (-9.09 against -17.05 ps on the first round), so the second round's repair, which read +10.9 ps
-  on its estimates, stopped short of these endpoints. The cause of that difference (the input
-  ports' reference clock arrival is one candidate) was not traced. Attempts recorded: three ECO
+  on its estimates, stopped short of these endpoints. The ECO session times the input ports
+  against the register that the flow's constraints named when they were last written
+  (`u_crossbar.s2_payload_north[72]` on the second round), while sign-off picks its own reference
+  register at the routed database's mean clock arrival (`u_steering.hold_count[118]`, 548.4 ps at
+  SS); the worst paths start at `rename_scoreboard`, so that choice moves them, but the difference
+  between the two registers' arrivals was not measured. Attempts recorded: three ECO
   rounds on run 21b, the skid slot enable (run 22a), steering registers fixed in the spine (runs
   22b, 22f, 22g), a third skid slot (22e), S1's load multiplexer (23a), a steering copy of S1's
   source fields (23b, worse on the global routes) and the ECO that keeps critical nets' wires
