@@ -106,7 +106,7 @@ reason = "mask_data is loaded on the hclk edge that raises mask_request and chan
 scheme = "qualified"
 from = ["u_control.read_select"]
 to = ["u_control_core.read_data"]
-reason = "read_select is written in the address phase of a core register read, no later than read_request rises, and hreadyout stays low until the data returns, so no transfer rewrites it. After a request is abandoned at a fabric reset or an ERROR, the next address phase ends at least two fabric cycles later, when the core's synchronized copy of that request is already low. The core loads read_data only out of reset, in the cycle in which its synchronized request is high and read_ack is still low"
+reason = "read_select is written at the end of the address phase of a core register read, on the edge at which read_request rises or earlier, and hreadyout stays low until the data returns, so no other transfer rewrites it while that request is served. The core loads read_data only out of reset, on the core edge that raises read_ack, when its synchronized request is high and read_ack is still low, so read_select has been stable for at least the two core cycles of the request's synchronizer. A read that follows a request abandoned at a fabric reset or an ERROR can rewrite read_select while the core's synchronized copy of the abandoned request is still high, so a load for the abandoned request can catch read_select changing. That value is never taken: hrdata takes read_data only while read_request and the synchronized read_ack are both high, the next request rises only after late_ack_guard has run out and the synchronized read_ack is low, by when the acknowledge of the abandoned request has returned low at the nominal rates, and the core loads read_data again on the edge that raises the acknowledge of the next request. After an ERROR at a core reset the core is still in reset and loads nothing"
 
 [[crossing]]
 scheme = "qualified"
