@@ -5,8 +5,6 @@ source $::env(LAYER_PARASITICS_FILE)
 
 # constraints and parasitics of the routed layout
 set ::clock_tree_built 1
-read_sdc $::env(DQ_SDC)
-set_propagated_clock [all_clocks]
 
 # Sign-off's own extraction of the routed layout (SS, FF and TT) stands in for the flow's, when a
 # sign-off run has made it, so that repair starts from the slack that sign-off reads.
@@ -23,6 +21,16 @@ proc dq_read_parasitics {} {
     read_spef -corner $corner $spef
   }
 }
+# The constraints are read once the extraction is in, so that at_mean_arrival picks its reference
+# register from the routed clock arrivals, as sign-off does. Read before it, as first written, the
+# session read -9.09 ps of setup on top run 24a's first round where sign-off read -17.05 ps, and
+# repair stopped short; read after it, -13.87 ps on the second round where sign-off read
+# -14.05 ps. The extraction is read
+# again after them, since OpenSTA times a load set after the parasitics wrongly until they are read
+# again.
+dq_read_parasitics
+read_sdc $::env(DQ_SDC)
+set_propagated_clock [all_clocks]
 dq_read_parasitics
 report_worst_slack -max
 report_worst_slack -min
@@ -207,6 +215,64 @@ foreach cell [get_cells -hierarchical -quiet -filter "ref_name =~ HB*xp*"] {
 }
 puts "eco: $swapped barred buffers swapped"
 
+# slew buffers
+# With DQ_ECO_SLEW_BUFFER (ps) set, a net on which any pin sees more slew than that on the extracted
+# wires, at the slowest corner loaded, gets a BUFx4f midway between its driver and the centre of its
+# loads, driving every load, when the two lie at least 40 um apart. The tile inputs count too:
+# the tile's Liberty view sets them no slew limit, so sign-off leaves them out, but flat timing
+# read -67.7 ps of setup on top run 24a's second round behind a top gate that drives a tile input
+# at 322 ps. In a third round on run 24a without these buffers, repair_design reported 97 nets over
+# its margin and changed no cell; sign-off had put _19996_/Y, which drives 150 um of wire to a tile
+# input, at 342 ps.
+proc dq_slew_buffers {limit} {
+  set block [ord::get_db_block]
+  set found {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]]} continue
+    set driver ""
+    set loads {}
+    set worst 0
+    foreach iterm [$net getITerms] {
+      set pin [sta::find_pin [$iterm getName]]
+      if {$pin eq "NULL" || $pin eq ""} continue
+      set worst [expr {max($worst, [get_property $pin slew_max])}]
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } elseif {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    if {$worst <= $limit || $driver eq "" || ![llength $loads]} continue
+    lassign [$driver getAvgXY] ok x0 y0
+    set x1 0
+    set y1 0
+    foreach load $loads {
+      lassign [$load getAvgXY] ok x y
+      set x1 [expr {$x1 + $x / double([llength $loads])}]
+      set y1 [expr {$y1 + $y / double([llength $loads])}]
+    }
+    set length [ord::dbu_to_microns [expr {round(abs($x1 - $x0) + abs($y1 - $y0))}]]
+    if {$length < 40} {
+      puts [format "eco: %s over %.0f ps of slew, %.1f um from driver to loads: left" [$net getName] $worst $length]
+      continue
+    }
+    lappend found [$net getName] [lmap load $loads {sta::find_pin [$load getName]}] \
+      [list [ord::dbu_to_microns [expr {round(($x0 + $x1) / 2)}]] [ord::dbu_to_microns [expr {round(($y0 + $y1) / 2)}]]] \
+      $worst $length
+  }
+  foreach {name pins location worst length} $found {
+    insert_buffer -buffer_cell BUFx4f_ASAP7_75t_R -net [get_full_name [get_nets -of_objects [lindex $pins 0]]] \
+      -load_pins $pins -location $location -buffer_name eco_slew -net_name eco_slew_net
+    dq_fresh_net $name
+    puts [format "eco: %s over %.0f ps of slew, %.1f um from driver to loads: buffered at (%.1f, %.1f) um" \
+      $name $worst $length {*}$location]
+  }
+  puts "eco: [expr {[llength $found] / 5}] slew buffers"
+}
+if {[info exists ::env(DQ_ECO_SLEW_BUFFER)] && $::env(DQ_ECO_SLEW_BUFFER) ne ""} {
+  dq_slew_buffers $::env(DQ_ECO_SLEW_BUFFER)
+}
+
 # Nets that the edits created or changed had no parasitics, and OpenSTA timed them with no wire at
 # all: the first top round read setup -26 ps and hold +10 ps before its route, and sign-off -86
 # and -71 ps after it. Every net is estimated from its placement, and the extracted values are read
@@ -219,6 +285,68 @@ report_worst_slack -max
 report_worst_slack -min
 
 repair_design_helper
+
+# useful skew
+# With DQ_ECO_USEFUL_SKEW (ps) set, a register whose D input has less setup slack than that gets a
+# BUFx4 ahead of its clock pin, beside it, when the paths that it launches keep that much slack
+# after the shift, and its D input at least DQ_ECO_SKEW_HOLD_ROOM ps of hold (30 by default).
+# Rounds repeat, up to four, since a later clock moves slack onto the paths that the register
+# launches. Only the clock pin's net is routed again, so the data nets keep their wires: on top
+# run 24a's second round, setup read +10.9 ps on the estimates after repair and -14.0 ps at sign-off
+# after the reroute, where the three endpoints left (two S1 ready bits behind the scoreboard
+# look-ups and one S2 payload bit) had 33 to 697 ps of slack on the paths that they launch.
+proc dq_useful_skew {target hold_room} {
+  set added 0
+  for {set round 0} {$round < 4} {incr round} {
+    set paths [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
+      -slack_max $target]
+    # the endpoints are taken before any slack query, which frees the path ends
+    set pins [lmap path $paths {get_property $path endpoint}]
+    set clock_pins {}
+    foreach pin $pins {
+      if {[get_property $pin direction] ne "input"} continue
+      set cell [get_cells -of_objects $pin]
+      set clock_pin [get_pins -quiet -of_objects $cell -filter "lib_pin_name == CLK"]
+      if {[llength $clock_pin] != 1 || [get_property $cell ref_name] eq "dq_tile"} continue
+      set setup [get_property $pin slack_max]
+      set behind [tcl::mathfunc::min {*}[lmap output \
+        [get_pins -of_objects $cell -filter "direction == output"] {get_property $output slack_max}]]
+      set hold [get_property $pin slack_min]
+      if {$behind - ($target - $setup) < $target} {
+        set verdict "no room behind"
+      } elseif {$hold < $hold_room} {
+        set verdict "no hold room"
+      } else {
+        set verdict "clock delayed"
+        lappend clock_pins $clock_pin
+      }
+      puts [format "eco: skew round %d, %s setup %.1f ps, behind %.1f ps, hold %.1f ps: %s" \
+        $round [get_full_name $pin] $setup $behind $hold $verdict]
+    }
+    if {![llength $clock_pins]} break
+    foreach clock_pin [lsort -unique $clock_pins] {
+      set net [get_full_name [get_nets -of_objects $clock_pin]]
+      set location [[sta::sta_to_db_inst [get_cells -of_objects $clock_pin]] getLocation]
+      insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net $net -load_pins [list $clock_pin] \
+        -location [lmap value $location {ord::dbu_to_microns $value}] \
+        -buffer_name eco_skew -net_name eco_skew_net
+      dq_fresh_net $net
+      incr added
+    }
+    estimate_parasitics -placement
+    dq_read_parasitics
+  }
+  puts "eco: $added useful skew buffers"
+}
+if {[info exists ::env(DQ_ECO_USEFUL_SKEW)] && $::env(DQ_ECO_USEFUL_SKEW) ne ""} {
+  set hold_room 30
+  if {[info exists ::env(DQ_ECO_SKEW_HOLD_ROOM)] && $::env(DQ_ECO_SKEW_HOLD_ROOM) ne ""} {
+    set hold_room $::env(DQ_ECO_SKEW_HOLD_ROOM)
+  }
+  dq_useful_skew $::env(DQ_ECO_USEFUL_SKEW) $hold_room
+  report_worst_slack -max
+  report_worst_slack -min
+}
 
 # Pin swaps and buffer removal would change wired nets without moving a cell, so they are left out.
 # The iteration limit counts hold endpoints too, so hold repair runs on its own.

@@ -4,7 +4,7 @@ CI_FLOW += moosomin_dq-ci
 moosomin_dq_results := $(BUILD_DIR)/moosomin_dq/results/asap7/moosomin_dq/base
 
 .PHONY: moosomin_dq-synth moosomin_dq-floorplan moosomin_dq-place moosomin_dq-cts moosomin_dq-grt \
-  moosomin_dq-final moosomin_dq-views moosomin_dq-pins moosomin_dq-ci moosomin_dq-picture moosomin_dq-routed-picture \
+  moosomin_dq-final moosomin_dq-views moosomin_dq-eco-skew moosomin_dq-pins moosomin_dq-ci moosomin_dq-picture moosomin_dq-routed-picture \
   moosomin_dq-congestion moosomin_dq-clean moosomin_dq-eco moosomin_dq-eco-again
 
 moosomin_dq-synth:
@@ -83,13 +83,16 @@ moosomin_dq-eco:
 	  DQ_ECO_GATES=open DQ_ECO_EDITS=$(moosomin_dq_eco_edits) \
 	  SETUP_SLACK_MARGIN=25 HOLD_SLACK_MARGIN=20 TNS_END_PERCENT=100 \
 	  DQ_ECO_HOLD_SETUP_GUARD=25 DQ_ECO_CLOCK_RULES=drop DQ_ECO_SCAN_EN_BUDGET=1 DQ_ECO_RESET_HOLD=1 \
-	  DQ_ECO_SHIFT_INPUTS=1 DQ_ECO_CLOCK_PIN_SLEW=50 DQ_ECO_KEEP_CRITICAL=75) || $(call eco_accept,moosomin_dq)
+	  DQ_ECO_SHIFT_INPUTS=1 DQ_ECO_CLOCK_PIN_SLEW=50 DQ_ECO_KEEP_CRITICAL=75 $(moosomin_dq_eco_settings)) \
+	  || $(call eco_accept,moosomin_dq)
 	cp $(BUILD_DIR)/moosomin_dq/results/asap7/moosomin_dq/eco/6_1_fill.sdc $(BUILD_DIR)/moosomin_dq/results/asap7/moosomin_dq/eco/6_final.sdc
 	$(call orfs,moosomin_dq,FLOW_VARIANT=eco do-6_report do-gds)
 	$(call orfs_script,moosomin_dq,flow/common/report.tcl,6_dq,DQ_STAGE=6_final FLOW_VARIANT=eco)
 	$(call orfs_script,moosomin_dq,flow/moosomin_dq/timing.tcl,6_timing,DQ_STAGE=6_final FLOW_VARIANT=eco)
 
 moosomin_dq_eco_edits ?=
+# settings that a round adds to those above (none by default)
+moosomin_dq_eco_settings ?=
 
 # a second round on the first round's result, which is kept as the variant eco1
 # moosomin_dq_again_edits may name a script of edits made ahead of repair (none by default).
@@ -98,6 +101,14 @@ moosomin_dq-eco-again:
 	rm -rf $(BUILD_DIR)/moosomin_dq/results/asap7/moosomin_dq/eco1
 	cp -a $(BUILD_DIR)/moosomin_dq/results/asap7/moosomin_dq/eco $(BUILD_DIR)/moosomin_dq/results/asap7/moosomin_dq/eco1
 	$(MAKE) moosomin_dq-eco moosomin_dq_routed=eco1 moosomin_dq_eco_edits=$(moosomin_dq_again_edits)
+
+# a third round on the second round's result, which is kept as the variant eco2: useful skew at the
+# registers under 10 ps of setup slack and no setup repair, so that of the data nets only those of
+# hold edits and of slew buffers (nets over 300 ps, tile inputs included) are routed again
+moosomin_dq-eco-skew:
+	rm -rf $(BUILD_DIR)/moosomin_dq/results/asap7/moosomin_dq/eco2
+	cp -a $(BUILD_DIR)/moosomin_dq/results/asap7/moosomin_dq/eco $(BUILD_DIR)/moosomin_dq/results/asap7/moosomin_dq/eco2
+	$(MAKE) moosomin_dq-eco moosomin_dq_routed=eco2 moosomin_dq_eco_settings="DQ_ECO_SETUP=0 DQ_ECO_USEFUL_SKEW=10 DQ_ECO_SLEW_BUFFER=300"
 
 # the flow's picture of the routed top, made small for runs/
 moosomin_dq_routed_from ?= eco
