@@ -21,17 +21,23 @@ proc dq_read_parasitics {} {
     read_spef -corner $corner $spef
   }
 }
-# The constraints are read once the extraction is in, so that at_mean_arrival picks its reference
-# register from the routed clock arrivals, as sign-off does. Read before it, as first written, the
-# session read -9.09 ps of setup on top run 24a's first round where sign-off read -17.05 ps, and
-# repair stopped short; read after it, -13.87 ps on the second round where sign-off read
-# -14.05 ps. The extraction is read
-# again after them, since OpenSTA times a load set after the parasitics wrongly until they are read
-# again.
-dq_read_parasitics
-read_sdc $::env(DQ_SDC)
-set_propagated_clock [all_clocks]
-dq_read_parasitics
+# With DQ_ECO_SDC_LATE = 1 the constraints are read once the extraction is in, so that
+# at_mean_arrival picks its reference register from the routed clock arrivals, as sign-off does,
+# and the extraction is read again after them, since OpenSTA times a load set after the parasitics
+# wrongly until they are read again. Read before it, the session read -9.09 ps of setup on top
+# run 24a's first round where sign-off read -17.05 ps, and repair stopped short; read after it,
+# -13.87 ps on the second round where sign-off read -14.05 ps. The earlier order stays the
+# default, since the signed tile ECO and the top's first two rounds were made with it.
+if {[info exists ::env(DQ_ECO_SDC_LATE)] && $::env(DQ_ECO_SDC_LATE)} {
+  dq_read_parasitics
+  read_sdc $::env(DQ_SDC)
+  set_propagated_clock [all_clocks]
+  dq_read_parasitics
+} else {
+  read_sdc $::env(DQ_SDC)
+  set_propagated_clock [all_clocks]
+  dq_read_parasitics
+}
 report_worst_slack -max
 report_worst_slack -min
 

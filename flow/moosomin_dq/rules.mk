@@ -102,13 +102,14 @@ moosomin_dq-eco-again:
 	cp -a $(BUILD_DIR)/moosomin_dq/results/asap7/moosomin_dq/eco $(BUILD_DIR)/moosomin_dq/results/asap7/moosomin_dq/eco1
 	$(MAKE) moosomin_dq-eco moosomin_dq_routed=eco1 moosomin_dq_eco_edits=$(moosomin_dq_again_edits)
 
-# a third round on the second round's result, which is kept as the variant eco2: useful skew at the
-# registers under 10 ps of setup slack and no setup repair, so that of the data nets only those of
-# hold edits and of slew buffers (nets over 300 ps, tile inputs included) are routed again
+# a third round on the second round's result, which is kept as the variant eco2: constraints read
+# after the extraction, useful skew at the registers under 10 ps of setup slack and no setup
+# repair, so that of the data nets only those of hold edits and of slew buffers (nets over 300 ps,
+# tile inputs included) are routed again
 moosomin_dq-eco-skew:
 	rm -rf $(BUILD_DIR)/moosomin_dq/results/asap7/moosomin_dq/eco2
 	cp -a $(BUILD_DIR)/moosomin_dq/results/asap7/moosomin_dq/eco $(BUILD_DIR)/moosomin_dq/results/asap7/moosomin_dq/eco2
-	$(MAKE) moosomin_dq-eco moosomin_dq_routed=eco2 moosomin_dq_eco_settings="DQ_ECO_SETUP=0 DQ_ECO_USEFUL_SKEW=10 DQ_ECO_SLEW_BUFFER=300"
+	$(MAKE) moosomin_dq-eco moosomin_dq_routed=eco2 moosomin_dq_eco_settings="DQ_ECO_SDC_LATE=1 DQ_ECO_SETUP=0 DQ_ECO_USEFUL_SKEW=10 DQ_ECO_SLEW_BUFFER=300"
 
 # the flow's picture of the routed top, made small for runs/
 moosomin_dq_routed_from ?= eco
