@@ -7,11 +7,11 @@ other macros. Rename and the control fabric connect on the west edge, clusters 0
 edge and clusters 4 to 7 on the south edge. The port list, the budgets and the cycle behaviour are
 in the Moosomin-DQ interface document.
 
-The block is not signed off. The tile passes sign-off. The top's latest sign-off (top run 24a,
-after its second ECO round) misses setup at the slow corner and the slew limit at three pins, by
-the amounts listed under Open items below. The hand-off views are built from tile ECO 4 and that
-database. Figures below that name top runs 21b or 22a come from those databases and were not
-measured again on run 24a.
+Both levels pass sign-off: the tile as tile ECO 4 and the top as top run 24a after its third ECO
+round, and the hand-off views are built from these two databases. The block is not yet signed off
+as a whole, because flat timing of both levels and the two-cluster power target miss, by the
+amounts listed under Open items below. Figures below that name top runs 21b or 22a come from
+those databases and were not measured again on run 24a.
 
 Pins
 ----
@@ -351,13 +351,13 @@ limits idle power to 18% and two-cluster power to 40% of full-load power.
      - 25.154 mW (70.0%)
      - 5.295 mW (14.7%)
      - power 2
-   * - tile ECO 4 and top run 24a's second ECO round (the hand-off), routed, with SPEF
-     - 35.391 mW
-     - 24.599 mW (69.5%)
-     - 5.149 mW (14.5%)
-     - power 7
+   * - tile ECO 4 and top run 24a's third ECO round (the hand-off), routed, with SPEF
+     - 35.441 mW
+     - 24.648 mW (69.5%)
+     - 5.147 mW (14.5%)
+     - power 8
 
-Idle power meets its limit and two-cluster power misses it. Power 7 read the databases that are
+Idle power meets its limit and two-cluster power misses it. Power 8 read the databases that are
 handed off. Glitch power is not counted in any run. The tile's sign-off run gives 2.38 mW
 for one tile on the sign-off workload (tile ECO 4; 2.31 mW in the installed tool, tile run 9). The figures are from the README's Targets and
 results, the record Power on the synthesized netlists (sections Results and Routed netlists
@@ -366,8 +366,8 @@ results, the record Power on the synthesized netlists (sections Results and Rout
 Open items
 ----------
 
-The following are not signed off at the top (top run 24a after its second ECO round, whole
-sign-off run). The README's Open section gives their causes.
+The following miss on the hand-off databases (top run 24a after its third ECO round, with tile
+ECO 4). The README's Open section gives their causes.
 
 .. list-table::
    :header-rows: 1
@@ -375,17 +375,18 @@ sign-off run). The README's Open section gives their causes.
 
    * - Check
      - Result
-   * - setup, func, SS
-     - -14.0 ps at 3 endpoints, the scoreboard look-ups into S1's ready bits
-   * - slew
-     - over 0.32 ns at 3 pins at SS, 0.342 ns at worst
+   * - flat setup, slow corner
+     - -32.9 ps at 21 endpoints, S2's target into a tile's allocation pointer through the tile's
+       input hold buffer (flat 9)
+   * - flat hold, fast corner
+     - -5.3 ps at 4 endpoints, input ports against the flat session's own reference arrival
+       (flat 9)
    * - two-cluster power
-     - 69.5% of full load against 40% (power 7, top run 24a), 69.6% in power 6 (top run 22a)
+     - 69.5% of full load against 40% (power 8, top run 24a), 69.6% in power 6 (top run 22a)
 
-On run 24a hold passes at every corner in both modes, and capacitance, clock slew, clock skew and
-port skew pass. Timed flat with the tile's netlist and the flow's extraction (flat 8), setup
-misses by 67.7 ps at the slow corner at 31 endpoints, where a top gate drives a tile
-input at 322 ps of slew, and hold by 7.4 ps at the fast corner at one endpoint (``scan_in[5]``
-into an S1 flop, against the flat session's own reference clock arrival). The bench never raises ``test_mode``, so
+The top's sign-off reads setup +1.1 ps at the slow corner and hold +16.6 ps, and every slew,
+capacitance, clock slew, clock skew and port skew item passes. Flat timing uses the tile's
+netlist and the flow's extraction, where the top's sign-off uses the tile's Liberty view, which
+does not carry the wire and hold buffer behind a tile input. The bench never raises ``test_mode``, so
 the test clock and reset bypass are covered only by the scan shift simulation. In every scan chain a synchronizer's first stage is followed by its own
 second stage.

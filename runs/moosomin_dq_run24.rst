@@ -212,18 +212,90 @@ one:
 - IR maps: top 3.92 mV (0.56%) on VDD and 3.99 mV (0.57%) on VSS, tile 1.27 mV (0.18%) and
   1.14 mV (0.16%), at full-load power; the pictures in runs/ are these.
 
+Third round
+-----------
+
+Two causes kept the second round short of sign-off. The session read the constraints before the
+extraction, so ``at_mean_arrival`` picked its reference register from arrivals without wires
+(``u_crossbar.s2_payload_north[72]``), where sign-off picks ``u_steering.hold_count[118]``. The input
+paths from ``rename_scoreboard`` count from that register. Read after the extraction on the second
+round's database, the same session read setup -13.87 ps against sign-off's -14.05 ps (it had read
+-9.09 against -17.05 on the first). Second, setup repair on the look-up trees loses its gain in
+the reroute (+10.9 ps estimated, -14.0 ps signed). The three endpoints left are registers whose
+own launched paths had 33 to 697 ps of slack, so their clocks can move instead. Sign-off also
+put two crossbar gates that drive 150 um of wire to tile inputs over the slew limit, and
+``repair_design`` counted 97 nets over its margin in the session but changed none.
+
+The third round (``make moosomin_dq-eco-skew``, on the second round copied to ``eco2``, 7
+threads, commit c512661 with the settings that commit 5d1aca9 names) read the constraints after
+the extraction and ran no setup repair. It swapped 43 barred hold buffers and buffered 53 nets
+over 300 ps midway (50 crossbar nets into tile inputs, 80 to 207 um each). It then added 18 useful
+skew buffers over four rounds: seven of S1's eight ready bits (bit 6 twice) and two S2 payload
+registers, then eight S1 micro-op registers whose paths from the ready bits had tightened. The session read setup +10.7 ps and hold
++16.4 ps after 7 hold buffers. It rerouted 871 nets (1,383 critical nets kept) to no violation
+after 4 iterations in 22 minutes. The flow's report::
+
+   slow: setup WNS 1.1 ps, TNS 0.0 ps, hold WNS 33.1 ps
+   fast: setup WNS 285.8 ps, TNS 0.0 ps, hold WNS 13.3 ps
+   cells 25315, Vt share: LVT 28.4%, RVT 54.7%, SLVT 16.9%
+
+Sign-off of the third round
+---------------------------
+
+The first whole ``signoff run`` (12 threads) passed every slack and electrical item. It failed
+``slack`` and ``electrical`` only on their pending rows, under which nothing failed, and
+``record`` against top run 9. With those two rows removed, the whole run with ``--record`` gave::
+
+   figures: setup_slack_ns=0.001094 hold_slack_ns=0.016566 power_mw=27.531
+            cell_area_um2=3102.6 wire_length_um=4.5381e+05
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS moosomin_dq: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sign-off item
+     - Second round
+     - Third round
+   * - setup, func, SS
+     - -14.0 ps, 3 endpoints
+     - +1.1 ps
+   * - hold, worst of both modes
+     - +16.4 ps (FF)
+     - +16.6 ps (FF)
+   * - slew over 0.32 ns
+     - 3 pins, 0.342 ns
+     - none
+   * - power
+     - 27.50 mW
+     - 27.53 mW
+   * - IR drop, VDD and VSS
+     - 0.56%, 0.57%
+     - 0.57%, 0.57%
+
+Project checks on the third round, with the tile's ECO (tile run 24):
+
+- Flat timing (flat 9) fails: setup -32.9 ps at 21 endpoints (TNS -283.7 ps), hold -5.3 ps at
+  4 endpoints at the fast corner. The worst setup path is S2's target into tile 4's allocation
+  pointer, where a top BUFx3 drives 30.5 fF into the tile's input hold buffer (HB4xp67, 224.6 ps).
+  The hold misses are input ports (``scan_in[5]``, ``rename_uop``) against the flat session's own
+  reference arrival.
+- Scan shift passes: 8 chains of 2,908, six of 2,902 and 2,895 flops.
+- The floorplan check passes: SLVT 16.9% of 25,307 cells, channels within 10 um.
+- ``make handoff`` builds and reads back every view. The top's slow functional constraints read
+  setup +1.1 ps on the hand-off netlist and parasitics, and hold +17.9 ps at the fast corner.
+- Power (power 8, ``make power-final POWER_TARGETS=--targets``): full load 35.441 mW, two
+  clusters 24.648 mW (69.5%, missed) and idle 5.147 mW (14.5%, met).
+- IR maps: 3.99 mV (0.57%) on VDD and 4.02 mV (0.57%) on VSS; the pictures in runs/ are these.
+
 Not run or not checked
 ----------------------
 
-- The 8 ps between the ECO session's reading of sign-off's extraction and sign-off's own setup
-  figure was not measured apart. The worst paths start at ``rename_scoreboard``, whose input delay
-  the ECO session takes from the reference register named in the flow's written constraints
-  (``u_crossbar.s2_payload_north[72]`` on the second round), while sign-off picks its own at the
-  routed database's mean clock arrival (``u_steering.hold_count[118]``, 548.4 ps at SS). No third
-  ECO round was run.
-- The slew at the tile input in the flat path was not compared with the tile's Liberty view's
-  characterized range.
-- ``make signoff`` did not run as one command; its steps ran as listed above. The second ECO round
-  ran by hand as variant ``eco2`` and was renamed, where ``make moosomin_dq-eco-again`` copies the
-  first round to ``eco1`` and writes ``eco``; both read the same database and settings at 7
-  threads, and whether the make target repeats it to the last digit was not run.
+- ``make signoff`` did not run as one command. The three ECO rounds ran by their make targets
+  (the second by hand under another variant name, then renamed), and the steps of ``make
+  signoff-checks`` ran one by one. The four-state reset simulation was not run again, since the
+  RTL is that of commit 0d79c70, on which it passed.
+- The third round's setup margin is 1.1 ps at sign-off. Whether ``make moosomin_dq-eco-skew``
+  repeats it to the last digit was not run.
+- The slew at the tile inputs in the flat path was not compared with the range over which the
+  tile's Liberty view is characterized.

@@ -1021,3 +1021,14 @@ over all layers. Area is the die. The records beside this table give the reports
      - 0 after 10 iterations (router)
      - 295.056 x 147.150
      - moosomin_dq_run24.rst
+   * - top 24a, ECO 3
+     - third round on ECO 2 (``make moosomin_dq-eco-skew``: constraints read after the extraction,
+       18 useful skew buffers, 53 slew buffers, no setup repair; 871 nets rerouted), 7 threads
+     - routed and finished, whole sign-off
+     - +1.09 on sign-off's extraction (+1.1 on the flow's, +10.7 on the ECO's estimates)
+     - 0
+     - passes in both modes (+16.6)
+     - 0
+     - 0 after 4 iterations (router)
+     - 295.056 x 147.150
+     - moosomin_dq_run24.rst

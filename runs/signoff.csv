@@ -15,16 +15,16 @@ dq_tile,wire_length_um,94563.5
 moosomin_dq,bench_accept_rate,4
 moosomin_dq,bench_drain_rate_per_tile,2
 moosomin_dq,bench_ready_latency_cycles,7
-moosomin_dq,cell_area_um2,3001.5
+moosomin_dq,cell_area_um2,3102.62
 moosomin_dq,core_area_um2,43258.2
 moosomin_dq,die_area_um2,43417.5
-moosomin_dq,excepted_endpoints,258
+moosomin_dq,excepted_endpoints,246
 moosomin_dq,exceptions,9
-moosomin_dq,hold_slack_ns,-0.047382
+moosomin_dq,hold_slack_ns,0.016566
 moosomin_dq,max_delays_ns,1.25
 moosomin_dq,period_ns,1.25
-moosomin_dq,power_mw,28.9248
-moosomin_dq,setup_slack_ns,-0.125339
-moosomin_dq,synth_cells,19104
-moosomin_dq,timed_endpoints,14842
-moosomin_dq,wire_length_um,435944
+moosomin_dq,power_mw,27.5306
+moosomin_dq,setup_slack_ns,0.001094
+moosomin_dq,synth_cells,18655
+moosomin_dq,timed_endpoints,14852
+moosomin_dq,wire_length_um,453813

@@ -8,23 +8,22 @@ built in ASAP7 at 800 MHz as two levels: the queue tile `dq_tile`, hardened once
 times, and the top `moosomin_dq` with the input stage, steering, the distribution crossbar and an
 AHB-Lite control slave.
 
-The design is **not signed off**. The tile is signed off: rebuilt from an empty build folder by
-the committed scripts (tile runs 9 and 24, which repeat tile run 8 and its ECO, "tile ECO 4", to
-the last digit), it gives **SIGNOFF PASS dq_tile** in a whole `signoff run` (28 checks). The top
-is not. Its latest run is top run 24a, on the RTL of commit 0d79c70 (the control slave's mend of
-STATUS[1], of a late acknowledge after an abandoned request and of the read data during a core
-reset), laid out from an empty build folder with the files of commit 904691d and taken through
-two ECO rounds (runs/moosomin_dq_run24.rst). Its whole `signoff run` gives **SIGNOFF FAIL** with
-26 checks passing (drc, lvs, routing, ir, power, equiv, gatesim, crossings, levels, bench and
-mutants among them): setup at SS misses by **14.0 ps at 3 endpoints** (the scoreboard look-ups
-into S1's ready bits), slew is over its limit at 3 pins (0.342 ns at worst, against 0.32), the
-clock items pass (the run flagged their stale pending row, since removed), and `record` fails
-because the recorded top is run 9. Hold passes at every corner in both modes. The ECO now keeps the wires of
-nets on setup-critical paths when a neighbouring cell changes, and its first round lost 29 ps
-between its estimates and its route where run 23a's lost 160 ps. Flat timing of both levels reads
--67.7 ps of setup at 31 endpoints, where a top gate drives a tile input at 322 ps of slew.
+Both levels give **SIGNOFF PASS** in a whole `signoff run`, but the design is **not signed off**:
+the project's flat timing and two-cluster power scripts fail, and `make signoff` has not yet run
+as one command from a clean checkout. The tile, rebuilt from an empty build folder by the
+committed scripts (tile runs 9 and 24, which repeat tile run 8 and its ECO, "tile ECO 4", to the
+last digit), gives **SIGNOFF PASS dq_tile** (28 checks). The top's latest run is top run 24a, on
+the RTL of commit 0d79c70, laid out from an empty build folder and taken through three ECO rounds
+(runs/moosomin_dq_run24.rst). After the third round its whole `signoff run` gives **SIGNOFF PASS
+moosomin_dq** (29 checks, setup +1.1 ps, hold +16.6 ps, recorded in runs/signoff.csv). The third
+round reads the constraints after sign-off's extraction, so that its reference clock arrival is
+sign-off's, delays the clocks of 17 registers whose own paths had room, and buffers 53 long nets
+over 300 ps of slew. Flat timing of both levels reads -32.9 ps of setup at 21 endpoints, where a
+top buffer drives a tile input whose wire and hold buffer the tile's Liberty view does not carry,
+and -5.3 ps of hold at four input ports. Two clusters at full rate draw 69.5% of full load
+against 40%.
 
-![Routed top (top run 24a after its second ECO round, the latest hand-off): M7 north over the tiles, M6 along the strips and the spine](runs/moosomin_dq_routed.png)
+![Routed top (top run 24a after its third ECO round, the signed-off hand-off): M7 north over the tiles, M6 along the strips and the spine](runs/moosomin_dq_routed.png)
 
 ## Targets and results
 
@@ -34,7 +33,7 @@ flow is unchanged since). Top run 24a ran the RTL of commit 0d79c70 and the flow
 (its stages to the route are those of commit 88513d2, the same there), its two ECO rounds by hand
 with the command lines of `make moosomin_dq-eco` and `make moosomin_dq-eco-again` of that commit,
 and its sign-off, flat timing ("flat 8"), scan shift, floorplan check, IR maps, hand-off and
-power script ("power 7") the files of commit 4b515d0, which records it (runs/moosomin_dq_run24.rst). Tile run 8 ran the scripts of commit 460de31 and its ECO (tile ECO 4) those of
+power script ("power 7") the files of commit 4b515d0, which records it (runs/moosomin_dq_run24.rst). Its third ECO round ran the ECO of commit c512661 with the settings of `make moosomin_dq-eco-skew` as commit 5d1aca9 names them, and its sign-off, flat timing ("flat 9"), scan shift, floorplan check, IR maps, hand-off and power script ("power 8") the files of commit 5d1aca9. Tile run 8 ran the scripts of commit 460de31 and its ECO (tile ECO 4) those of
 commit 369cd39. Top run 9 ran those of commit 9f75a71 through its global route, on the RTL of
 commit d889b24 (the later assertion changes no logic). Top runs 10 and 11 ran those of commits
 369cd39 and 20ae44d through the global route, on the RTL of commit 17c050f. Run 11's route ran
@@ -51,8 +50,8 @@ RTL changes measured on the synthesized netlists.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Core clock 800 MHz, setup at SS with 5% OCV | slack not negative at sign-off | tile +13.8 ps; **top -14.0 ps** on run 24a after its second ECO round (3 endpoints, the scoreboard look-ups into S1's ready bits; -17.1 ps after its first round), the best figure so far; run 23a -71.7 ps before any ECO, run 22a -74.3 ps after its ECO; **flat -67.7 ps** on run 24a's second round (31 endpoints, S2's target into tile 1's allocation pointer through a top gate at 322 ps of slew) | tile ECO 4, tile runs 9 and 24, top runs 24a, 23a and 22a, flat 8 |
-| Hold | slack not negative | tile +9.8 ps; top run 24a after its second ECO round passes at every corner in both modes (sign-off); **flat -7.4 ps** at the fast corner at one endpoint (scan_in[5] into an S1 flop, against the flat session's reference clock arrival), +11.7 ps at slow | tile ECO 4, tile runs 9 and 24, top run 24a, flat 8 |
+| Core clock 800 MHz, setup at SS with 5% OCV | slack not negative at sign-off | tile +13.8 ps; top **+1.1 ps** on run 24a after its third ECO round (-14.0 ps after its second, -17.1 ps after its first); run 23a -71.7 ps before any ECO; **flat -32.9 ps** on run 24a's third round (21 endpoints, S2's target into a tile's allocation pointer through the tile's input hold buffer; -67.7 ps on the second round) | tile ECO 4, tile runs 9 and 24, top runs 24a and 23a, flat 9, flat 8 |
+| Hold | slack not negative | tile +9.8 ps; top +16.6 ps on run 24a after its third ECO round, at every corner in both modes (sign-off); **flat -5.3 ps** at the fast corner at 4 endpoints (input ports into S1 and skid registers, against the flat session's reference clock arrival), +12.3 ps at slow | tile ECO 4, tile runs 9 and 24, top run 24a, flat 9 |
 | Micro-ops accepted per cycle | 4 | 4.0 (`accept_rate`) | bench, `workload` |
 | Drained per tile per cycle | 2 | 2.0 (`drain_rate_per_tile`) | bench, `drain_burst` |
 | Ready micro-op, port to drain | at most 8 cycles | 7 in every case (`ready_latency_cycles`; 6 with an open block gate before commit 57abbf3) | bench, `latency` |
@@ -60,58 +59,43 @@ RTL changes measured on the synthesized netlists.
 | Top channels | at most 10 um | west 9.936, spine 9.990, strips 9.990 um; gaps 5.184 um | top 6 |
 | Tile outline (`die_area_um2` goal) | 67.392 x 58.590 um for 62% utilization, at most 3,949.0 um2 | 67.392 x 58.590 um, 3,948.5 um2 | tile 7 |
 | Top outline (`die_area_um2` goal) | 295.056 x 147.150 um, channels of at most 10 um, at most 43,418.0 um2 | 295.056 x 147.150 um (2.01:1), 43,417.5 um2 | top 6 |
-| SLVT share | at most 35% of cells | tile 7.0% of 19,069, top 16.9% of 25,224 (floorplan check on the routed databases) | tile ECO 4, top run 24a's second ECO round |
-| Routing | no overflow, no violation | tile 0 and 0 (7,207 nets rerouted, seven iterations); top run 24a 0 overflow after 8 extra rounds, 0 violations after 13 iterations, its ECO rounds after 9 (9,601 nets rerouted) and 10 (2,067 nets); top run 22a 0 and 0 after 17 iterations; **top run 12 stopped at the global route with 134 overflow**, **top run 22f with overflow after 30 rounds** (records in runs/) | tile ECO 4 and tile runs 9 and 24, top runs 24a, 22a, 22f, 12 |
-| Idle power | at most 18% of full load | 14.5% (routed netlists with their parasitics, top run 24a's second ECO round: 5.149 of 35.391 mW); 14.6% on run 22a's ECO; 12.6% (synthesized, before and after the slot load change) | power 7, power 6, power 5 |
-| Two clusters at full rate | at most 40% of full load | **69.5%, missed** (routed netlists with their parasitics, top run 24a's second ECO round: 24.599 of 35.391 mW); 69.6% on run 22a's ECO; 69.2 to 72.5% in three attempts, 68.6% synthesized; 48.0% would remain with no rate-proportional energy at all | power 7, power 6, power attempts, power 5 |
-| Static IR drop at 1.25x full load | at most 3% per rail (0.8% tile, 1.6% top) | at full-load power, tile 0.18% VDD, 0.16% VSS and top 0.56% VDD, 0.57% VSS (`make ir-map` on sign-off's analyses); at 1.25 times, by linear scaling, tile 0.23% and 0.20%, top 0.70% and 0.71%; maps in runs/ | tile run 24, top run 24a's second ECO round |
+| SLVT share | at most 35% of cells | tile 7.0% of 19,069, top 16.9% of 25,307 (floorplan check on the routed databases) | tile ECO 4, top run 24a's third ECO round |
+| Routing | no overflow, no violation | tile 0 and 0 (7,207 nets rerouted, seven iterations); top run 24a 0 overflow after 8 extra rounds, 0 violations after 13 iterations, its ECO rounds after 9 (9,601 nets rerouted), 10 (2,067 nets) and 4 (871 nets); top run 22a 0 and 0 after 17 iterations; **top run 12 stopped at the global route with 134 overflow**, **top run 22f with overflow after 30 rounds** (records in runs/) | tile ECO 4 and tile runs 9 and 24, top runs 24a, 22a, 22f, 12 |
+| Idle power | at most 18% of full load | 14.5% (routed netlists with their parasitics, top run 24a's third ECO round: 5.147 of 35.441 mW); 14.5% on its second round, 14.6% on run 22a's ECO; 12.6% (synthesized, before and after the slot load change) | power 8, power 7, power 6, power 5 |
+| Two clusters at full rate | at most 40% of full load | **69.5%, missed** (routed netlists with their parasitics, top run 24a's third ECO round: 24.648 of 35.441 mW); 69.5% on its second round, 69.6% on run 22a's ECO; 69.2 to 72.5% in three attempts, 68.6% synthesized; 48.0% would remain with no rate-proportional energy at all | power 8, power 7, power 6, power attempts, power 5 |
+| Static IR drop at 1.25x full load | at most 3% per rail (0.8% tile, 1.6% top) | at full-load power, tile 0.18% VDD, 0.16% VSS and top 0.57% VDD, 0.57% VSS (`make ir-map` on sign-off's analyses); at 1.25 times, by linear scaling, tile 0.23% and 0.20%, top 0.71% and 0.72%; maps in runs/ | tile run 24, top run 24a's third ECO round |
 | Mutants | 26 of 30, and 14 of 20 in control logic | top draw 29 of 30 and 15 of 20 (the draw of commit 0d79c70's RTL, in sign-off's function checks and in run 24a's whole sign-off); tile draw 30 of 30 and 15 of 20 with the tile's own bench, 29 and 14 without it (a release counts only the latter) | top 24a, tile ECO, tile bench |
 | Coverage | 90% of lines and branches | top 100% of lines, 98.7% of branches (commit 0d79c70's RTL and bench); tile instance 98.5% and 91.5% with the test clock arm excluded | top 24a, tile 7 |
-| Clocks | skew and port skew from sign-off | tile passes; top run 24a after its ECO rounds passes every clock item (run 23a before any ECO had 161.5 ps of clock pin slew at a hold counter strobe) | tile ECO 4, top run 24a |
-| Cells | planned 23,000 a tile, 15,000 top, 199,000 placed | 15,402 a tile and 21,479 top at placement (taps included), 144,695 in all; after routing and the ECOs 19,069 a tile and 25,232 top (run 24a), 177,784 in all | tile 7, top run 9, tile ECO 4, top run 24a |
-| Sign-off | SIGNOFF PASS at both levels | **tile: SIGNOFF PASS** (28 checks, tile run 24, the rebuilt tile ECO 4); **top: SIGNOFF FAIL** on run 24a after its second ECO round, 26 checks pass (drc, lvs, routing, ir, power, equiv, gatesim, crossings, levels and mutants among them), slack (setup -14.0 ps) and electrical (slew at 3 pins) open, the clock items pass (the run failed `clocks` only for its stale pending row, since removed), and `record` fails off the recorded run 9 | tile run 24, top run 24a |
+| Clocks | skew and port skew from sign-off | tile passes; top run 24a after its third ECO round passes every clock item, with 18 useful skew buffers ahead of register clock pins (run 23a before any ECO had 161.5 ps of clock pin slew at a hold counter strobe) | tile ECO 4, top run 24a |
+| Cells | planned 23,000 a tile, 15,000 top, 199,000 placed | 15,402 a tile and 21,479 top at placement (taps included), 144,695 in all; after routing and the ECOs 19,069 a tile and 25,315 top (run 24a's third ECO round), 177,867 in all | tile 7, top run 9, tile ECO 4, top run 24a |
+| Sign-off | SIGNOFF PASS at both levels | **tile: SIGNOFF PASS** (28 checks, tile run 24, the rebuilt tile ECO 4); **top: SIGNOFF PASS** (29 checks, run 24a after its third ECO round, with `--record`); neither from one `make signoff` run, and the project's flat timing and power scripts fail | tile run 24, top run 24a |
 
 ## Open
 
-- **Top setup: -14.0 ps at SS** on top run 24a after its second ECO round (3 endpoints, the
-  scoreboard look-ups from `rename_scoreboard`, which arrives late at the west edge, into S1's
-  ready bits; sign-off). The ECO sessions read sign-off's own extraction 8 ps above sign-off
-  (-9.09 against -17.05 ps on the first round), so the second round's repair, which read +10.9 ps
-  on its estimates, stopped short of these endpoints. The ECO session times the input ports
-  against the register that the flow's constraints named when they were last written
-  (`u_crossbar.s2_payload_north[72]` on the second round), while sign-off picks its own reference
-  register at the routed database's mean clock arrival (`u_steering.hold_count[118]`, 548.4 ps at
-  SS); the worst paths start at `rename_scoreboard`, so that choice moves them, but the difference
-  between the two registers' arrivals was not measured. Attempts recorded: three ECO
-  rounds on run 21b, the skid slot enable (run 22a), steering registers fixed in the spine (runs
-  22b, 22f, 22g), a third skid slot (22e), S1's load multiplexer (23a), a steering copy of S1's
-  source fields (23b, worse on the global routes) and the ECO that keeps critical nets' wires
-  (24a).
-- **Flat timing: -67.7 ps of setup** at 31 endpoints (flat 8, the flow's extraction of both
-  levels): S2's target into tile 1's allocation pointer, through a top OR3x1 that drives 20.7 fF
-  into a tile input at 322 ps of slew, where the tile's hold buffers at that input then take
-  218 ps. The tile's Liberty view does not carry that load and slew, so the top's sign-off passes
-  the same path. Hold misses flat by 7.4 ps at the fast corner at one endpoint (`scan_in[5]` into
-  an S1 flop, against the flat session's own reference clock arrival).
-- **Top slew**: over 0.32 ns at 3 pins at SS on run 24a's second round (0.342 ns at worst at
-  `_19996_/Y`); the second round mended the first round's 3 pins and left these. Capacitance
-  passes.
-- **ECO reroute.** The ECO unroutes the nets of every changed cell and of every cell within 2 um
-  of one. Earlier rounds lost 100 to 160 ps of setup in that reroute; with the nets on paths
-  under 75 ps of setup slack keeping their wires as neighbours (`DQ_ECO_KEEP_CRITICAL=75`, now
-  set for the top), run 24a's first round lost 29 ps (+19.6 ps estimated, -9.1 ps on the flow's
-  extraction after its route). A round without setup repair (`DQ_ECO_SETUP=0`) kept setup
-  within 0.2 ps of the routed database and was not kept.
-- `record` fails on run 24a because runs/signoff.csv records top run 9; no top since has been
-  recorded, since none is signed off.
-- The whole sign-off of run 24a's second round failed `clocks` only on the pending row of the
-  clock items, under which nothing failed any more. The row has been removed, and `signoff run
-  --only clocks` on the same database then passed all 13 items.
+- **Flat timing: -32.9 ps of setup** at 21 endpoints (flat 9, the flow's extraction of both
+  levels, on run 24a's third round): S2's target into a tile's allocation pointer, where a top
+  BUFx3 drives 30.5 fF of top and tile wire into the tile's input hold buffer (HB4xp67), which then
+  takes 224.6 ps. The tile's Liberty view does not carry that load, so the top's sign-off passes
+  the same path. The third round's slew buffers on 50 crossbar nets into tile inputs took this
+  figure from -67.7 ps (flat 8); a fix at its cause needs the tile's input hold buffers moved
+  behind its input buffers, and so a new tile and top layout, which was not run. Hold misses
+  flat by 5.3 ps at the fast corner at 4 endpoints (`scan_in[5]` and `rename_uop` inputs,
+  against the flat session's own reference clock arrival).
+- **Thin top setup margin.** Sign-off's setup slack on the top is +1.1 ps. The third ECO round
+  moved the clocks of the registers behind the scoreboard look-ups instead of repairing the
+  look-up trees, whose reroute had cost every earlier round its gain (+10.9 ps estimated and
+  -14.0 ps signed on the second round). Whether `make moosomin_dq-eco-skew` repeats the round to
+  the last digit was not run.
+- **ECO options.** The ECO unroutes the nets of every changed cell and of every cell within 2 um
+  of one, except nets on paths under 75 ps of setup slack (`DQ_ECO_KEEP_CRITICAL=75`). Reading
+  the constraints after the extraction (`DQ_ECO_SDC_LATE=1`) gives the session sign-off's
+  reference clock arrival, and is set for the third round only, so that the signed tile ECO and
+  the top's first two rounds are repeated as they were made.
 - Top run 18b's whole sign-off had failed `equiv` and `gatesim` against a stale synthesized
   netlist of the `base` variant (top run 11's); with `base` synthesized again both passed, and on
   run 21b, whose build synthesized `base` itself, both pass in the whole run.
 - **Two-cluster power is 69.5% of full load** against 40% on the routed netlists with their
-  parasitics (power 7 on top run 24a; 69.8% in power 4, runs/power_routed.rst; 70.0% in power 2). The energy per accepted micro-op
+  parasitics (power 8 on top run 24a's third ECO round, power 7 on its second; 69.8% in power 4, runs/power_routed.rst; 70.0% in power 2). The energy per accepted micro-op
   by unit (runs/power_breakdown.rst) shows that with no rate-proportional energy at all the ratio
   would still be 48.0%: the top's idle power and the six disabled tiles weigh against a busy
   tile's fixed part, which both workloads share at four micro-ops a cycle. Three attempts
@@ -122,17 +106,18 @@ RTL changes measured on the synthesized netlists.
   8.5 ps below and hold 2.2 ps above sign-off after the route (tile ECO 4). On top run 21b, before
   any edit, the first round read setup 3 ps from sign-off (-61.9 against -58.9 ps) and the second
   10 ps (-130.0 against -119.6 ps); after their routes sign-off read 131 ps and 124 ps below the
-  ECO's repaired estimates, the difference being the rerouted nets' routes (see Top setup).
-- `make signoff` has not yet run from a clean checkout as one command. For top run 24a both
-  levels were rebuilt from an empty build folder with the committed targets (the top's two ECO
-  rounds with their command lines by hand, so that the first stayed readable for its sign-off), and
-  the steps of `make signoff-checks` then ran one by one on the result: the whole sign-off runs of
-  both levels, flat timing, the scan shift of both levels (passed; the top's 8 chains hold 2,895 to
-  2,908 flops), the floorplan checks (SLVT 16.9%, channels within 10 um), the hand-off and the IR
-  maps, each with its result in runs/moosomin_dq_run24.rst, and the four-state reset simulation on
-  the changed RTL (passed). In tile run 9 the installed openroad ended with signal 11 as it exited
-  after the ECO script had written both of its results; the ECO step stands in that case only when
-  the script printed its last line (`eco: done`), and the cause inside openroad was not traced.
+  ECO's repaired estimates, the difference being the rerouted nets' routes (see Thin top setup margin).
+- `make signoff` has not yet run from a clean checkout as one command, so release 1.0 is not
+  made. For top run 24a both levels were rebuilt from an empty build folder with the committed
+  targets (the top's second ECO round by hand under another variant name, then renamed), and the
+  steps of `make signoff-checks` then ran one by one on the third round: the whole sign-off runs
+  of both levels, flat timing, the top's scan shift (passed; 8 chains of 2,895 to 2,908 flops),
+  the floorplan check, the hand-off, the IR maps and power, each with its result in
+  runs/moosomin_dq_run24.rst. The tile's scan shift and the four-state reset simulation passed on
+  the same RTL and tile before the third round and were not run again. In tile run 9 the
+  installed openroad ended with signal 11 as it exited after the ECO script had written both of
+  its results; the ECO step stands in that case only when the script printed its last line
+  (`eco: done`), and the cause inside openroad was not traced.
 - The router cut two tile nets and 24 top nets inside their own pins, which made the ECO's
   incremental route stop with DRT-1231. The ECO now reroutes those nets, and the tile's ECO route
   is incremental: on tile run 8 it rerouted 7,207 nets without a stop, in 1 h 47 min, no faster
@@ -165,7 +150,7 @@ RTL changes measured on the synthesized netlists.
 - The bench never raises `test_mode`, so the test clock and reset bypass are covered only by the
   scan shift simulation.
 - The hand-off (`make handoff`) is built from the ECO variants: tile ECO 4 (rebuilt in tile run
-  24) and top run 24a's second ECO round, which is not signed off.
+  24) and top run 24a's third ECO round, both of which give SIGNOFF PASS.
 - Cell count: 144,695 placed (177,784 after routing and the ECOs) against the planned 199,000, with
   `ENTRIES` at 26, the largest accepted value. No logic is added to reach a size. The
   specification's `cells` limits (32,000 for the tile, 38,000 for the top) are about twice each
@@ -187,6 +172,7 @@ machine image.
 | `make moosomin_dq-place`, `moosomin_dq-cts`, `moosomin_dq-grt`, `moosomin_dq-final` | the top through placement, clock tree, global route and GDS |
 | `make dq_tile-eco`, `make moosomin_dq-eco` | ECO on a routed database (`dq_tile_routed=` or `moosomin_dq_routed=` names its variant, base by default), repaired against sign-off's own extraction of it and written as the variant `eco`, which sign-off, hand-off and the netlist scripts read |
 | `make moosomin_dq-eco-again` | a second ECO round on the first (kept as the variant `eco1`), repaired against sign-off's extraction of the first; `moosomin_dq_again_edits=` may name a script of edits made ahead of repair |
+| `make moosomin_dq-eco-skew` | a third round on the second (kept as `eco2`): constraints read after sign-off's extraction, clock delay buffers at registers under 10 ps of setup slack whose launched paths have room, midway buffers on nets over 300 ps of slew, and no setup repair |
 | `make moosomin_dq-routed-picture`, `make dq_tile-routed-picture` | the flow's routing view of a level's ECO, made small for runs/ |
 | `make ir-map IR_RUN=... IR_PNG=...` | the drop at every cell supply pin from a sign-off run's analysis, as a picture and a figure |
 | `make handoff` | GDS, abstract, Liberty at three corners, netlist, SPEF and the SDC of each mode and corner of both levels in build/handoff, from the ECO databases without running a flow stage, then read back in KLayout, OpenROAD and sta (`make handoff-check` reads back alone) |
