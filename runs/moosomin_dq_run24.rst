@@ -224,7 +224,8 @@ round's database, the same session read setup -13.87 ps against sign-off's -14.0
 the reroute (+10.9 ps estimated, -14.0 ps signed). The three endpoints left are registers whose
 own launched paths had 33 to 697 ps of slack, so their clocks can move instead. Sign-off also
 put two crossbar gates that drive 150 um of wire to tile inputs over the slew limit, and
-``repair_design`` counted 97 nets over its margin in the session but changed none.
+``repair_design`` counted 97 nets over its margin in the session but changed none. A first
+attempt at the third round, without slew buffers, was stopped before its route for that reason.
 
 The third round (``make moosomin_dq-eco-skew``, on the second round copied to ``eco2``, 7
 threads, commit c512661 with the settings that commit 5d1aca9 names) read the constraints after
@@ -295,7 +296,13 @@ Not run or not checked
   (the second by hand under another variant name, then renamed), and the steps of ``make
   signoff-checks`` ran one by one. The four-state reset simulation was not run again, since the
   RTL is that of commit 0d79c70, on which it passed.
-- The third round's setup margin is 1.1 ps at sign-off. Whether ``make moosomin_dq-eco-skew``
-  repeats it to the last digit was not run.
+- The third round does not repeat to the last digit. Run again on the same second-round
+  database with the same settings and 7 threads (the command line that ``make
+  moosomin_dq-eco-skew`` gives), the session made the same edits and read the same slack before
+  its route, but the detailed route took 5 iterations in 24 minutes, against 4 in 22, and ended
+  with a different layout (453,808 um against 453,804 um of wire). Its whole ``signoff run`` also
+  gave SIGNOFF PASS (30 checks, ``record`` passing against the first), with setup +0.006 ps and
+  hold +16.5 ps. The first result is the one kept and handed off, and the cause of the router's
+  difference was not traced.
 - The slew at the tile inputs in the flat path was not compared with the range over which the
   tile's Liberty view is characterized.

@@ -1032,3 +1032,13 @@ over all layers. Area is the die. The records beside this table give the reports
      - 0 after 4 iterations (router)
      - 295.056 x 147.150
      - moosomin_dq_run24.rst
+   * - top 24a, ECO 3 repeated
+     - ECO 3's command line again on ECO 2, 7 threads (same edits, 871 nets rerouted), not kept
+     - routed and finished, whole sign-off
+     - +0.006 on sign-off's extraction (0.0 on the flow's)
+     - 0
+     - passes in both modes (+16.5)
+     - 0
+     - 0 after 5 iterations (router)
+     - 295.056 x 147.150
+     - moosomin_dq_run24.rst

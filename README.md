@@ -84,8 +84,9 @@ RTL changes measured on the synthesized netlists.
 - **Thin top setup margin.** Sign-off's setup slack on the top is +1.1 ps. The third ECO round
   moved the clocks of the registers behind the scoreboard look-ups instead of repairing the
   look-up trees, whose reroute had cost every earlier round its gain (+10.9 ps estimated and
-  -14.0 ps signed on the second round). Whether `make moosomin_dq-eco-skew` repeats the round to
-  the last digit was not run.
+  -14.0 ps signed on the second round). Run again with the same command line, the round made the
+  same edits, but its detailed route came out differently and sign-off read setup +0.006 ps
+  (SIGNOFF PASS again). The first result is kept, and the router's difference was not traced.
 - **ECO options.** The ECO unroutes the nets of every changed cell and of every cell within 2 um
   of one, except nets on paths under 75 ps of setup slack (`DQ_ECO_KEEP_CRITICAL=75`). Reading
   the constraints after the extraction (`DQ_ECO_SDC_LATE=1`) gives the session sign-off's
