@@ -33,7 +33,7 @@ flow is unchanged since). Top run 24a ran the RTL of commit 0d79c70 and the flow
 (its stages to the route are those of commit 88513d2, the same there), its two ECO rounds by hand
 with the command lines of `make moosomin_dq-eco` and `make moosomin_dq-eco-again` of that commit,
 and its sign-off, flat timing ("flat 8"), scan shift, floorplan check, IR maps, hand-off and
-power script ("power 7") the files of commit 4b515d0, which records it (runs/moosomin_dq_run24.rst). Its third ECO round ran the ECO of commit c512661 with the settings of `make moosomin_dq-eco-skew` as commit 5d1aca9 names them, and its sign-off, flat timing ("flat 9"), scan shift, floorplan check, IR maps, hand-off and power script ("power 8") the files of commit 5d1aca9. Tile run 8 ran the scripts of commit 460de31 and its ECO (tile ECO 4) those of
+power script ("power 7") the files of commit 4b515d0, which records it (runs/moosomin_dq_run24.rst). Its third ECO round ran the ECO of commit c512661 with the settings of `make moosomin_dq-eco-skew` as commit 5d1aca9 names them, and its sign-off, flat timing ("flat 9"), scan shift, floorplan check, IR maps, hand-off and power script ("power 8") the files of commit eb143ed, which records it. Tile run 8 ran the scripts of commit 460de31 and its ECO (tile ECO 4) those of
 commit 369cd39. Top run 9 ran those of commit 9f75a71 through its global route, on the RTL of
 commit d889b24 (the later assertion changes no logic). Top runs 10 and 11 ran those of commits
 369cd39 and 20ae44d through the global route, on the RTL of commit 17c050f. Run 11's route ran
