@@ -18,7 +18,7 @@ top_synth := $(BUILD_DIR)/moosomin_dq/results/asap7/moosomin_dq/base/1_2_yosys.v
 
 .PHONY: ci ci-function ci-tile ci-top-early ci-floorplan
 
-ci: ci-function ci-tile ci-top-early ci-floorplan formal-control
+ci: ci-function ci-tile ci-top-early ci-floorplan formal-control bench-random-start
 
 ci-function:
 	signoff run signoff/moosomin_dq.toml --only lock,design,bench,coverage,mutants -j $(NUM_CORES) --out $(ci_out)/moosomin_dq.function
@@ -73,7 +73,7 @@ signoff_step = mkdir -p $(signoff_dir); if { $(2); } > $(signoff_dir)/$(1).log 2
 # by side; only the IR maps wait, for the sign-off run whose analysis they read. The summary lists
 # each step once, sorted, and the target fails at the end if any step failed or could not run.
 signoff_check_steps := signoff_dq_tile signoff_moosomin_dq flat_timing scan_shift_dq_tile scan_shift_moosomin_dq \
-	reset_sim power floorplan_dq_tile_placed floorplan_dq_tile floorplan_moosomin_dq ir_map_dq_tile ir_map_moosomin_dq handoff
+	reset_sim random_start power floorplan_dq_tile_placed floorplan_dq_tile floorplan_moosomin_dq ir_map_dq_tile ir_map_moosomin_dq handoff
 
 step_signoff_dq_tile = signoff run signoff/dq_tile.toml -j 8 --out $(signoff_dir)/dq_tile $(SIGNOFF_FLAGS) \
 	  | tee $(signoff_dir)/dq_tile.txt; tail -1 $(signoff_dir)/dq_tile.txt | grep -q "^SIGNOFF PASS"
@@ -83,6 +83,7 @@ step_flat_timing = $(MAKE) --no-print-directory flat-timing
 step_scan_shift_dq_tile = $(MAKE) --no-print-directory scan-shift-dq_tile
 step_scan_shift_moosomin_dq = $(MAKE) --no-print-directory scan-shift-moosomin_dq
 step_reset_sim = $(MAKE) --no-print-directory reset-sim
+step_random_start = $(MAKE) --no-print-directory bench-random-start
 step_power = $(MAKE) --no-print-directory power-final POWER_TARGETS=--targets
 step_floorplan_dq_tile_placed = DQ_LEVEL=dq_tile DQ_ODB=$(tile_placed) DQ_CONFIG=flow/dq_tile/config.mk \
 	  openroad -no_splash -exit scripts/check_floorplan.tcl

@@ -437,7 +437,9 @@ harmlessness of the forced-unready rule held in every case worked.
      - needs a test
      - The block gate is held open during reset, so that S1's and S2's synchronous resets take
        effect, and ``rename_ready`` resets low.
-     - bench ``core_reset``, ``make reset-sim``
+     - bench ``core_reset`` (resets that begin in mid-traffic and with the gate shut and the
+       hold counters counted), ``make bench-random-start`` (the first reset from random and
+       all-ones starts), ``make reset-sim``
      - no
    * - 7
      - A repeater stage in the channels would bring the uncontended latency to exactly 8 cycles.

@@ -762,15 +762,20 @@ and the control registers. The tile is tested where it stands, through the top. 
      -
    * - ``full_holds``
      - full tiles with holds at steering, a lane held longer than H while its producer drains, a
-       group entering S1 as held lanes leave, all tiles at one credit, hold counters read
+       lane bound to a full tile waiting behind the first lane that stops, which is bound to
+       another full tile (only the first one's counter moves), a group entering S1 as held lanes
+       leave, all tiles at one credit, hold counters read
      -
    * - ``mask_changes``
      - mask writes in mid-traffic, a just-disabled tile with writes in flight, a re-enabled tile, an
        unready source in a disabled cluster, an all-zero mask, a write during a pending transfer
      -
    * - ``core_reset``
-     - core reset alone in mid-traffic with the mask at 0x03, accesses during it, a group and a
-       counter read in the first cycle after it
+     - core reset alone in mid-traffic with the mask at 0x7E, accesses during it, a group and a
+       counter read in the first cycle after it, and core resets that begin with the block gate
+       shut: once after a hold at one tile, and once with every hold counter counted, every tile
+       holding waiting entries and half of them draining, after which every ``HOLD_k`` and
+       ``OCCUPANCY_k`` reads 0 and the flushed entries do not wake on their tags
      -
    * - ``fabric_reset``
      - fabric reset alone in mid-traffic, an access in the first cycle after it
@@ -842,10 +847,16 @@ project's own scripts measure the rest.
    * - four-state reset simulation
      - no control output unknown after reset
      - project script
+   * - bench ``core_reset`` from every variable started at random values (eight seeds) and at
+       all ones, so that the first reset may begin with the block gate shut and S1, S2 and the
+       hold counters away from reset
+     - every run passes
+     - project script
 
 CI runs ``signoff run --only lock,design,bench,coverage,mutants`` and the flow through global
 placement of the tile and through synthesis of the top on every landing, together with ``signoff
-run --early``, a check of the placed design against the floorplan and scan targets, and the proof
-that the core side's read data changes only with its acknowledge. ``make signoff`` rebuilds both
+run --early``, a check of the placed design against the floorplan and scan targets, the proof
+that the core side's read data changes only with its acknowledge, and the ``core_reset`` runs
+from random and all-ones starts. ``make signoff`` rebuilds both
 levels from a clean checkout and runs the full sign-off outside CI. The sizes in this specification
 are first estimates until the trial synthesis and placement have been run.

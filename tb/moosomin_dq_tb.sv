@@ -2386,6 +2386,7 @@ module moosomin_dq_tb;
     int split;
     int dest;
     logic [31:0] data;
+    logic [31:0] hold_before [2];
     logic error;
     group_t group;
 
@@ -2416,6 +2417,40 @@ module moosomin_dq_tb;
     wait_quiet();
     ahb_read(ADDR_HOLD + 12'(4 * 3), data, error);
     if (data != model.hold[3]) fail($sformatf("HOLD_3 read %0d after the hold, expected %0d", data, model.hold[3]));
+
+    // Only the first lane of S1 that stops counts: lane 1 waits for full tile 0 behind lane 0,
+    // which waits for full tile 7, so HOLD_0 moves only once lane 0 has gone
+    note("a lane bound to a full tile waits behind the first lane that stops, bound to another");
+    make_blockers(8'h81);
+    ids.delete();
+    fill_tiles(8'h81, ENTRIES, KIND_NORMAL, ids);
+    if (model.credits[7] != 0 || model.credits[0] != 0) fail("bench: tiles 7 and 0 are not full");
+    for (int n = 0; n < 2; n++) hold_before[n] = model.hold[7 * n];
+    group = empty_group();
+    put_lane(group, 0, new_uop(0, 0, 1, block_tag[7], 0, 0));
+    put_lane(group, 1, new_uop(0, 0, 1, block_tag[0], 0, 0));
+    send_group(group);
+    wait_groups_sent();
+    wait_cycles(150);
+    ahb_read(ADDR_HOLD + 12'(4 * 7), data, error);
+    if (error || data < hold_before[1] + 100)
+      fail($sformatf("HOLD_7 read %0d after lane 0 waited 150 cycles for full tile 7, from %0d", data, hold_before[1]));
+    ahb_read(ADDR_HOLD, data, error);
+    if (error || data != hold_before[0])
+      fail($sformatf("HOLD_0 read %0d while lane 1 waited behind lane 0, expected %0d: lane 1 is not the first lane that stops",
+                     data, hold_before[0]));
+    release_blocker(7, cycle + 1);
+    wait_cycles(40);
+    if (model.hold[0] == hold_before[0]) fail("bench: lane 1 did not become the first lane that stops");
+    ahb_read(ADDR_HOLD, data, error);
+    if (error || data == hold_before[0]) fail("HOLD_0 did not count once lane 1 was the first lane that stops");
+    release_blocker(0, cycle + 1);
+    wait_quiet();
+    for (int n = 0; n < 2; n++) begin
+      ahb_read(ADDR_HOLD + 12'(28 * n), data, error);
+      if (error || data != model.hold[7 * n])
+        fail($sformatf("HOLD_%0d read %0d after the holds, expected %0d", 7 * n, data, model.hold[7 * n]));
+    end
 
     note("split unready sources in two clusters, then release one of them");
     make_blockers(8'h06);
@@ -2674,8 +2709,47 @@ module moosomin_dq_tb;
     end
   endtask
 
+  // A core reset that begins with the block gate shut: the gate's enable register must be set
+  // in reset, or S1, S2 and the hold counters behind the gate miss their synchronous reset. The
+  // model's gate enable shows when the gate is shut. Every HOLD_k and OCCUPANCY_k must read 0
+  // once STATUS bit 0 has fallen
+  task automatic reset_at_shut_gate(int low_cycles);
+    int shut = 0;
+    int waited = 0;
+    int polls = 0;
+    logic [31:0] data;
+    logic error;
+    while (shut < 4) begin
+      @(posedge clk);
+      shut = model.gate_enable ? 0 : shut + 1;
+      if (++waited > 2000) begin
+        fail("bench: the block gate never closed");
+        return;
+      end
+    end
+    core_reset_pulse(low_cycles);
+    do begin
+      ahb_read(ADDR_STATUS, data, error);
+      polls++;
+    end while ((error || data[0]) && polls < 200);
+    if (error || data[0]) fail("STATUS bit 0 did not fall after a core reset that began with the block gate shut");
+    for (int k = 0; k < TILES; k++) begin
+      ahb_read(ADDR_HOLD + 12'(4 * k), data, error);
+      if (error || data != 0)
+        fail($sformatf("HOLD_%0d read %0d after a core reset that began with the block gate shut, expected 0", k, data));
+      ahb_read(ADDR_OCCUPANCY + 12'(4 * k), data, error);
+      if (error || data != 0)
+        fail($sformatf("OCCUPANCY_%0d read %0d after a core reset that began with the block gate shut, expected 0", k, data));
+    end
+    wait_ready_after_reset();
+  endtask
+
   task automatic test_core_reset();
     int id;
+    int ids [$];
+    logic [31:0] data;
+    logic error;
+    group_t group;
 
     apply_mask(8'h7e);
     set_workload_knobs();
@@ -2722,6 +2796,63 @@ module moosomin_dq_tb;
     apply_mask(8'hff);
     for (int n = 0; n < 24; n++) status_across_release(8 + random_below(53));
     note($sformatf("STATUS bit 1 cleared at most %0d fabric cycles after bit 0 fell", status_settle_max));
+
+    note("core reset that begins with the block gate shut, after a hold at tile 7");
+    make_blockers(8'h80);
+    fill_tiles(8'h80, ENTRIES, KIND_NORMAL, ids);
+    send_group(single_lane_group(new_uop(0, 0, 1, block_tag[7], 0, 0)));
+    wait_groups_sent();
+    wait_cycles(100 + random_below(201));
+    ahb_read(ADDR_HOLD + 12'(4 * 7), data, error);
+    if (model.hold[7] < 90) fail("bench: the hold at tile 7 lasted less than expected");
+    release_blocker(7, cycle + 1);
+    wait_quiet();
+    reset_at_shut_gate(8);
+
+    // S1, S2 and the skid buffer are empty whenever the gate is shut, by its enable rule; the
+    // rest is set away from its reset value: every hold counter counts, every tile is warm and
+    // holds waiting entries, tile k 2 * (8 - k) of them, so that the credits differ and the rank
+    // is 7 to 0, and half of the tiles are draining as the reset begins
+    note("core reset that begins with the block gate shut, every hold counter counting and every tile holding entries");
+    make_blockers(8'hff);
+    ids.delete();
+    fill_tiles(8'hff, ENTRIES, KIND_NORMAL, ids);
+    for (int half = 0; half < 2; half++) begin
+      group = empty_group();
+      for (int lane = 0; lane < LANES; lane++) put_lane(group, lane, new_uop(0, 0, 1, block_tag[half * LANES + lane], 0, 0));
+      send_group(group);
+    end
+    wait_groups_sent();
+    for (int k = 0; k < TILES; k++) release_blocker(k, cycle + 1 + 24 * k);
+    wait_quiet();
+    for (int k = 0; k < TILES; k++) if (model.hold[k] == 0) fail($sformatf("bench: HOLD_%0d did not count", k));
+    make_blockers(8'hff);
+    ids.delete();
+    for (int k = 0; k < TILES; k++) begin
+      fill_sources[k].delete();
+      repeat (2 * (TILES - k)) fill_sources[k].push_back(block_tag[k]);
+    end
+    fill_waiting(KIND_NORMAL, ids);
+    for (int k = 0; k < TILES; k++) begin
+      if (model.credits[k] != ENTRIES - 2 * (TILES - k) || model.rank[k] != TILES - 1 - k)
+        fail($sformatf("bench: tile %0d has %0d credits and rank place %0d holds tile %0d", k, model.credits[k], k, model.rank[k]));
+    end
+    for (int k = 0; k < TILES / 2; k++) release_blocker(k, cycle + 1);
+    reset_at_shut_gate(8);
+
+    // the flushed entries must not wake on their tags
+    for (int k = 0; k < TILES; k++) begin
+      wake_t wake;
+      wake.cycle = cycle + 1;
+      wake.tag = block_tag[k];
+      wake.id = -1;
+      forward_queue.push_back(wake);
+    end
+    wait_cycles(30);
+    traffic(300);
+    hold_rename();
+    wait_quiet();
+    read_all_counters(1);
   endtask
 
   // STATUS read in every fabric cycle through a fabric reset. From the release bit 1 stays set

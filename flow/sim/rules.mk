@@ -7,7 +7,7 @@ SCAN_TILE_NETLIST ?= $(dq_tile_signed)/6_final.v
 SCAN_TOP_NETLIST ?= $(moosomin_dq_signed)/6_final.v
 RESET_SIM_ARGS ?=
 
-.PHONY: reset-sim scan-shift-dq_tile scan-shift-moosomin_dq
+.PHONY: reset-sim bench-random-start scan-shift-dq_tile scan-shift-moosomin_dq
 
 # RTL reset, with +skip_reset or +x_rename in RESET_SIM_ARGS as inputs that must fail
 reset-sim:
@@ -16,6 +16,37 @@ reset-sim:
 	  > $(sim_dir)/reset/build.log 2>&1 || (tail -20 $(sim_dir)/reset/build.log; exit 1)
 	vvp -n $(sim_dir)/reset/sim.vvp $(RESET_SIM_ARGS) | tee $(sim_dir)/reset/sim.log
 	grep -q '^reset sim passed' $(sim_dir)/reset/sim.log
+
+# The bench's core_reset run with every variable of the RTL and the bench started at random
+# values (Verilator's random reset, one run a seed) and at all ones, so that the first core reset
+# may begin with the block gate shut and S1, S2 and the hold counters away from their reset
+# values. RANDOM_START_ROOT names another tree with rtl/, tb/ and design.json, as an input that
+# must fail. A run passes when it exits with 0 and prints BENCH PASS and no BENCH FAIL, and the
+# target fails if any run does not pass. The C++ is compiled without optimization: at -O1 the
+# largest generated file alone took over 20 minutes, and a run takes under 2 s at -O0.
+RANDOM_START_ROOT ?= $(CURDIR)
+RANDOM_START_SEEDS ?= 1 2 3 4 5 6 7 8
+random_start_dir := $(sim_dir)/random_start
+random_start_sources = $(shell cd $(RANDOM_START_ROOT) && $(PYTHON_EXE) -c 'import json; d = json.load(open("design.json")); print(*d["files"], *d["bench"]["files"])')
+
+bench-random-start:
+	rm -rf $(random_start_dir)
+	mkdir -p $(random_start_dir)
+	cd $(RANDOM_START_ROOT) && verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module moosomin_dq_tb \
+	  --x-initial unique --x-assign unique --output-groups 4 --output-split-cfuncs 1000 -j $(NUM_CORES) \
+	  -MAKEFLAGS "OPT_FAST=-O0 OPT_GLOBAL=-O0 OPT_SLOW=-O0" --Mdir $(random_start_dir)/obj -o sim $(random_start_sources) \
+	  > $(random_start_dir)/build.log 2>&1 || (tail -20 $(random_start_dir)/build.log; exit 1)
+	failed=0; \
+	for start in $(addprefix 2+seed+,$(RANDOM_START_SEEDS)) 1+seed+1; do \
+	  log=$(random_start_dir)/rand+reset+$$start.log; \
+	  if $(random_start_dir)/obj/sim +test=core_reset +period_ns=1.25 +verilator+rand+reset+$${start%%+*} \
+	       +verilator+$${start#*+} > $$log 2>&1 && grep -qx 'BENCH PASS' $$log && ! grep -q 'BENCH FAIL' $$log; then \
+	    echo "PASS random start rand+reset+$$start"; \
+	  else \
+	    echo "FAIL random start rand+reset+$$start"; grep -m 5 'ERROR\|%Error\|Assertion' $$log; failed=1; \
+	  fi; \
+	done; \
+	test $$failed -eq 0
 
 # the kit has RVT models only, so the LVT and SLVT cells are renamed copies
 $(sim_dir)/cells/stamp: scripts/scan_cells.v

@@ -171,8 +171,8 @@ machine image.
 | Command | What it does |
 |---|---|
 | `bash .ci/run` | the test command: `make -j 2 --output-sync=target ci` |
-| `make ci` | bench, coverage, mutants, the tile through global placement with its checks, `signoff run --early` on both levels, the floorplan check, the read data proof |
-| `make signoff` | both levels from RTL to GDS with their ECOs and views, the whole `signoff run` of each (`SIGNOFF_FLAGS=--record` to record), then flat timing, scan shift, reset, power of the three workloads with its targets, SLVT share, utilization, channels, IR maps and the hand-off, failing at the end if any step failed or could not run (summary in build/signoff/summary.txt); the build's stages run one at a time, and the checks `SIGNOFF_JOBS` (4) at a time, each a target `signoff-check-NAME` of its own |
+| `make ci` | bench, coverage, mutants, the tile through global placement with its checks, `signoff run --early` on both levels, the floorplan check, the read data proof, the `core_reset` runs from random starts |
+| `make signoff` | both levels from RTL to GDS with their ECOs and views, the whole `signoff run` of each (`SIGNOFF_FLAGS=--record` to record), then flat timing, scan shift, reset, the `core_reset` runs from random starts, power of the three workloads with its targets, SLVT share, utilization, channels, IR maps and the hand-off, failing at the end if any step failed or could not run (summary in build/signoff/summary.txt); the build's stages run one at a time, and the checks `SIGNOFF_JOBS` (4) at a time, each a target `signoff-check-NAME` of its own |
 | `make dq_tile-views` | the tile from RTL to GDS, its ECO, and its timing views and abstract from the ECO's database |
 | `make moosomin_dq-place`, `moosomin_dq-cts`, `moosomin_dq-grt`, `moosomin_dq-final` | the top through placement, clock tree, global route and GDS |
 | `make dq_tile-eco`, `make moosomin_dq-eco` | ECO on a routed database (`dq_tile_routed=` or `moosomin_dq_routed=` names its variant, base by default), repaired against sign-off's own extraction of it and written as the variant `eco`, which sign-off, hand-off and the netlist scripts read |
@@ -185,6 +185,7 @@ machine image.
 | `make flat-timing` | both levels' routed netlists and parasitics timed flat in sta, with clock insertion and skew at the registers |
 | `make formal-control` | proof by k-induction (SymbiYosys with Yices) that the control core's `read_data` changes only on the core edge that raises `read_ack`, with every input free and the core reset included; `FORMAL_CORE_RTL=` names another copy of dq_control_core.sv to check, and a failed or undecided proof fails the target |
 | `make reset-sim` | four-state Icarus simulation: no control output unknown after reset |
+| `make bench-random-start` | the bench's `core_reset` run in Verilator with every variable started at random values (`RANDOM_START_SEEDS`, eight seeds) and at all ones, so that the first core reset may begin with the block gate shut and S1, S2 and the hold counters away from reset; `RANDOM_START_ROOT=` names another tree to check, and any run without BENCH PASS fails the target |
 | `make scan-shift-dq_tile`, `make scan-shift-moosomin_dq` | every scan chain of a netlist flushed in simulation |
 | `make power-synth`, `make power-final` | power of the three workloads on the synthesized or the routed netlists |
 
