@@ -97,6 +97,8 @@ From the same ``make -j 4 signoff-checks`` (build/signoff/summary.txt):
   missed; idle 5.148 mW, 14.5%, met).
 
 The checks took 31 minutes side by side, and the target failed at its end on these two steps.
+They ran again on the same databases with the bench of commit f5ce9e7 ("checks 26",
+runs/bench_reset_holds.rst), and every figure repeated.
 The flat hold figure is 2 ps worse than flat 9 on run 24a's third round; the third round's new
 route is the only difference between the two databases apart from the one swap, whose output
 has 114 ps of hold slack, and the path was not compared further.
