@@ -160,6 +160,10 @@ RTL changes measured on the synthesized netlists.
   reasoning in its comment, which no check times.
 - The bench never raises `test_mode`, so the test clock and reset bypass are covered only by the
   scan shift simulation.
+- In `core_reset`, the check that flushed entries do not wake on their tags has not been seen to
+  fail on its own. A lost reset of an entry's valid bit fails the earlier mid-traffic reset first.
+  Of the eight random starts of `make bench-random-start`, two (seeds 1 and 5) find the block gate
+  shut at the first reset, as a lost reset of the gate's enable register shows.
 - The hand-off (`make handoff`) is built from the ECO variants: tile ECO 4 (rebuilt in tile run
   25) and top run 25 after its closing round, both of which give SIGNOFF PASS.
 - Cell count: 144,695 placed (177,784 after routing and the ECOs) against the planned 199,000, with
